@@ -1,0 +1,480 @@
+IRURTZUN-MLSE specification
+===========================
+
+IRURTZUN-MLSE is the sequence detector that sits behind the feed-forward
+equalizer of one 53.125 GBd PAM4 lane. It takes six equalized samples per core
+cycle from the west, decides them with a bank of four-state trellis decoders
+with per-survivor decision feedback, and returns six 2-bit symbols per cycle to
+the west (for the equalizer's adaptation) and to the east (for the FEC). The
+block is hardened as one flat ASAP7 macro with a 900 MHz core clock, a 250 MHz
+AHB-Lite register clock and seven 128x64 single-port SRAMs.
+
+This document is the specification that the RTL, the reference model and the
+testbench are written against. The ports and registers are listed in
+:doc:`interface`, and the findings of the plan review in :doc:`design_review`.
+
+Data formats
+------------
+
+Samples and table entries are 8-bit two's complement. A symbol is a 2-bit code
+from 0 to 3. The tables give the level of every symbol, so the mapping from
+code to level is a matter of programming, not of the hardware.
+
+An input beat carries six samples. Sample 0 of a beat is the oldest and sits in
+bits [7:0]. An output beat carries six symbols, symbol 0 (the oldest) in bits
+[1:0].
+
+Streams and blocks
+------------------
+
+A stream starts with the first sample accepted after you enable the block and
+ends when you disable it. Samples of a stream are numbered from 0.
+
+The stream is cut into blocks of 128 samples. Block *k* covers samples 96k to
+96k+127 and decides samples 96k+16 to 96k+111, so consecutive blocks share 32
+samples: 16 samples of warm-up at the start of a block and 16 samples of tail
+at its end. Samples 0 to 15 of a stream are never decided. Every later sample
+is decided exactly once, and the decisions leave the block in stream order.
+Because 96 is a multiple of six, an output beat never holds symbols of two
+blocks.
+
+A block exists only when all 128 of its samples have been accepted. When you
+disable the block, every block whose samples are all in the input banks is
+decoded and output, and the remaining samples are dropped.
+
+Trellis
+-------
+
+Each block is one trellis run of 128 steps, independent of every other block.
+Step *n* uses sample x(n) = sample 96k+n of the stream.
+
+The state is the last symbol, so a step has four states and sixteen branches,
+one for each predecessor *p* and new symbol *s*. Let d2 to d5 be the symbols
+two to five steps back on the survivor of *p*, that is the symbols at steps
+n-2 to n-5 on the path that ends in state *p* at step n-1. The expected sample
+of the branch is
+
+.. code-block:: text
+
+   expected(s, p) = E[4s + p] + F1[4 d2 + d3] + F2[4 d4 + d5]
+
+computed exactly (range -384 to 381). The newer symbol of each index is in its
+high two bits. E gives the level of the current and previous symbol, F1 the
+linear tail of the symbols two and three back, and F2 the square-law tail of
+the symbols four and five back.
+
+The branch metric is the absolute error, saturated at 63:
+
+.. code-block:: text
+
+   bm(s, p) = min(|x(n) - expected(s, p)|, 63)
+
+Path metrics are 10 bits wide and wrap modulo 1024. The candidate of branch
+(s, p) is (pm(p) + bm(s, p)) mod 1024. Metric *a* is less than metric *b*
+when bit 9 of (a - b) mod 1024 is set. Every state reaches every state in one
+step, so the spread of the four path metrics stays below 64 and the candidates
+of one state differ by at most 126, which keeps the wraparound compare exact.
+
+For state *s* the survivor is chosen in predecessor order: the best is
+predecessor 0, and predecessors 1, 2 and 3 replace it only when their candidate
+is strictly less. Ties therefore take the lowest predecessor. The chosen
+candidate becomes pm(s) and the chosen predecessor is the decision of state *s*
+at step n.
+
+Block start
+~~~~~~~~~~~
+
+Before step 0 every path metric is 0. The survivor of every state *p* at step
+-1 holds *p* as its symbol at step -1 and 0 at every step before that. So, on
+any survivor, the symbol at step -2 or earlier is 0, and the symbol at step -1
+is the predecessor chosen at step 0. At step 0 the feedback term is
+F1[0] + F2[0] for every branch, at step 1 it is F1[4 d2] + F2[0], and from step
+4 on every symbol of the history is a decided one.
+
+Traceback
+~~~~~~~~~
+
+After step 127 the start state is the state with the least path metric, chosen
+by the same rule (ties to the lowest state). The symbol decided at step *n* is
+the state at step *n* on the path traced back from the start state through the
+decisions: the state at step n-1 is the decision of the state at step *n*. The
+block outputs the symbols of steps 16 to 111.
+
+Decision feedback term
+~~~~~~~~~~~~~~~~~~~~~~
+
+The feedback term of the survivor of *p* at step *n* depends on the
+predecessor *c* that *p* chose at step n-1, which is known only at the end of
+the previous cycle. With h1 to h3 the symbols one to three steps before *c* on
+the survivor of *c*,
+
+.. code-block:: text
+
+   FB(c) = F1[4c + h1] + F2[4 h2 + h3]
+
+For example, if the survivor of *c* holds symbols 1, 2, 3 and 0 going back from
+*c* = 1, the term is F1[4 + 2] + F2[12 + 0]. The reference model's directed case
+(tests/cases/model_dr3.txt) checks this step by step.
+
+Tables
+------
+
+The three tables (E, F1 and F2) hold 16 entries each. They live in the AHB
+register block and are copied into a local copy in every decoder unit each
+time you enable the block. You can read them at any time, and you can write
+them only while the block is idle.
+
+Throughput
+----------
+
+A decoder unit runs one trellis step per cycle and starts a new block every
+128 cycles, so it decides 96/128 = 0.75 symbols per cycle. The block has
+NUM_UNITS decoder units (a package parameter, 4 to 8, set to 6). Block *k* is
+decoded by unit k mod NUM_UNITS. With continuous input the block sustains
+0.75 x NUM_UNITS = 4.5 decided symbols per cycle, against 6 samples per cycle
+that the west port can deliver, so the input side throttles with
+``west_in_ready`` once the input banks are full.
+
+Architecture
+------------
+
+The data flows from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - input stage
+     - ``mlse_input``
+     - captures west beats at the west edge, packs eight samples into a word,
+       drives ``west_in_ready``
+   * - input banks and scatter
+     - ``mlse_scatter``
+     - writes words into IB0 to IB3, hands each decoder unit its block one word
+       at a time over the shared scatter bus, releases words that every block
+       has read
+   * - decoder unit (NUM_UNITS)
+     - ``mlse_unit``
+     - one trellis step per cycle with a local copy of the tables, survivor
+       words of eight steps
+   * - traceback (two)
+     - ``mlse_traceback``
+     - one engine per survivor bank, one job per finished block
+   * - output reorder
+     - ``mlse_reorder``
+     - collects traced blocks in OB, sends them in stream order to the west and
+       east ports
+   * - control
+     - ``mlse_control``
+     - enable handshake, table copy, drain
+   * - registers
+     - ``mlse_regs``
+     - AHB-Lite slave with control, status and the three tables
+
+Every SRAM, clock gate, synchronizer and reset synchronizer is instantiated
+through its wrapper (``mlse_sram``, ``mlse_clock_gate``, ``mlse_sync`` and
+``mlse_reset_sync``).
+
+Input stage and scatter
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Word *w* of a stream holds samples 8w to 8w+7 (sample 8w+i in bits
+[8i+7:8i]) and is written to bank w mod 4, row (w div 4) mod 128. The four
+banks form a circular buffer of 512 words. Block *k* is words 12k to 12k+15.
+
+Unit *u* receives the words of blocks u, u+NUM_UNITS, u+2 NUM_UNITS and so on,
+in order. Word 0 of a block is sent only when the whole block is in the banks,
+so a unit never waits in the middle of a block. Each unit holds three words:
+the one it is reading and two queued behind it, and it asks for a word while
+fewer than two are queued. The scatter bus carries one read per cycle, unit
+reads take priority over input writes, and requests are served round-robin.
+A word is released for overwriting only when every block that reads it has
+fetched it.
+
+Decoder unit
+~~~~~~~~~~~~
+
+The loop that the architecture fixes at one cycle is: the registered decision
+of *p* selects one of four precomputed candidate metrics, which is added to the
+path metric, compared four ways and selected. Everything else is computed ahead
+of it. Relative to the add-compare-select of step *m* in cycle T(m):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - S0
+     - T(m-2)
+     - select x(m) from the sample buffer, form D(s, p) = x(m) - E[4s + p]
+   * - SH
+     - T(m-2)
+     - for every pair (c, b), H(c, b) = F1[4c + b] + F2[4 h1(b) + h2(b)]
+       from the survivors after step m-3
+   * - S1
+     - T(m-1)
+     - FB(c) = H(c, decision of c), and the 64 candidate metrics
+       min(\|D(s, p) - FB(c)\|, 63)
+   * - S2
+     - T(m)
+     - the decision of *p* selects the candidate, add, compare, select; update
+       three history symbols per state; shift the decisions into the survivor
+       word
+
+The block-start condition travels down the pipeline with the sample. SH forces
+the F2 index to 0 for steps 0 to 2, S1 forces the selecting decision to 0 for
+steps 0 and 1, and S2 starts step 0 from zero metrics, a zero decision and zero
+history. This lets a unit run a new block directly after the last step of the
+previous one without a bubble, with no symbol of the previous block reaching
+the new one.
+
+Survivor word *w* holds the decisions of steps 8w to 8w+7, the decision of
+state *s* at step 8w+i in bits [2(4i+s)+1 : 2(4i+s)]. Words 0 and 1 hold only
+warm-up decisions and are not written. A unit holds a finished word while it
+fills the next one, so a write may wait up to seven cycles. After word 15 is
+written, the unit posts a traceback job with the slot, the start state and the
+block's tag.
+
+Memories
+--------
+
+All seven memories are fakeram7_128x64 (single port, 7-bit address, 64-bit
+word, no write mask). The kit provides no simulation model, so the project
+provides one (models/fakeram7_128x64.sv). Read data is used only in the cycle
+after the read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - instance
+     - contents
+     - address
+   * - IB0 to IB3
+     - ``u_scatter/u_ib0/u_ram`` to ``u_ib3``
+     - input samples, eight per word
+     - row (w div 4) mod 128 of bank w mod 4
+   * - SB0, SB1
+     - ``u_traceback0/u_sb/u_ram``, ``u_traceback1/u_sb/u_ram``
+     - survivor decisions, eight steps of one unit per word
+     - {u div 2, slot, word}
+   * - OB
+     - ``u_reorder/u_ob/u_ram``
+     - decided symbols, 32 per word, three words per block, 42 block slots
+     - 3 tag + j
+
+Unit *u* writes survivor bank u mod 2 and uses two slots of 16 words, one for
+the block it is decoding and one for the block that waits for traceback. The
+slots alternate from block to block. Unit writes have priority in the survivor
+banks, because a unit cannot stall.
+
+Traceback
+~~~~~~~~~
+
+Each survivor bank has its own traceback engine, which uses the bank's free
+cycles. An engine takes one job per finished block, reads survivor words 15
+down to 2, registers each word and traces eight steps per word. It collects
+the 32 symbols of steps 16+32j to 47+32j into OB word *j* of the block's slot
+(the symbol of step *n* in bits [2(n-16-32j)+1 : 2(n-16-32j)]), for j = 2, 1
+and 0.
+
+A slot is rewritten when its unit writes word 2 of the block after next, about
+152 cycles after the block ends at NUM_UNITS = 6. That is the deadline of the
+block's traceback. An assertion in the RTL checks it.
+
+Output reorder
+~~~~~~~~~~~~~~
+
+The two engines finish blocks out of order. The block's tag (block number mod
+42) selects its OB slot. The output stage reads the slots in order, and sends
+every block as 16 beats of six symbols, on the west and east ports in the same
+cycle.
+
+Control
+-------
+
+Enable handshake
+~~~~~~~~~~~~~~~~
+
+Enable is a four-phase handshake between the register block (hclk) and the core
+(clk). Writing ``CTRL.enable`` = 1 sets the busy state and raises the request.
+The core acknowledges through a synchronizer, copies the 48 table entries one
+per cycle over the table bus into every unit's local copy, and then raises
+``west_in_ready``. When you clear ``CTRL.enable`` the core stops accepting
+samples, decodes and outputs every complete block, and then drops its
+acknowledge. Busy clears only after enable is 0 and the acknowledge has fallen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register block state
+     - request
+     - leaves when
+   * - idle
+     - 0
+     - enable is 1 (to request)
+   * - request
+     - 1
+     - the synchronized acknowledge is 1 (to acknowledged), even if enable was
+       cleared meanwhile
+   * - acknowledged
+     - 1
+     - enable is 0 (to drop)
+   * - drop
+     - 0
+     - the synchronized acknowledge is 0 (to idle)
+
+Busy is 1 in every state but idle, and also while enable is 1. ``STATUS.idle``
+is the inverse of busy. A table write while busy completes with an ERROR
+response and changes nothing. A request is never raised while the acknowledge
+of the previous one is still high, so writing enable 0 and then 1 during a
+drain starts the new stream only after the drain ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core state
+     - acknowledge
+     - leaves when
+   * - idle
+     - 0
+     - the synchronized request is 1 (to copy)
+   * - copy
+     - 1
+     - 48 entries copied (to run), or the request falls (back to idle, the
+       copy is abandoned)
+   * - run
+     - 1
+     - the request falls (to drain)
+   * - drain
+     - 1
+     - every unit, engine and the output stage have been idle for two cycles
+       (to idle)
+
+``west_in_ready`` can be 1 only in the run state. Stream state (pointers, block
+numbers, slots and tags) is cleared in the idle and copy states, so every
+enable starts a new stream with its own warm-up.
+
+The table bus crosses from hclk to clk. It is a qualified crossing: the
+entries are static while busy is 1, and the core samples them only in the copy
+state, which follows from the request synchronizer.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - everything but the register block
+   * - ``hclk``
+     - 4.0 ns (250 MHz), asynchronous to ``clk``
+     - ``mlse_regs``
+   * - scan shift
+     - 10 ns on both clock ports
+     - every scan chain
+
+Resets
+------
+
+Each reset is synchronized into its own domain by ``mlse_reset_sync``: two
+non-scan flops without asynchronous clear, which synchronize both the
+assertion and the release. Every other flop with a reset uses a synchronous
+reset from the synchronizer's output. Control state is reset; pure datapath
+registers are not, because nothing reads them before they are written.
+``scan_en`` holds both internal resets inactive.
+
+The internal reset is asserted in the second cycle after the reset port is
+sampled low and released in the second cycle after it is sampled high.
+``west_in_ready``, ``west_dec_valid`` and ``east_dec_valid`` are gated with the
+internal reset after their port flops, so they are low in every cycle in which
+the internal reset is asserted. The gate is driven from the synchronizer's
+flop, so these outputs change only after a rising edge of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what a reset of this domain alone does
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - drops every sample, block and decision in flight, holds
+       ``west_in_ready`` and both decision valids low, and puts the core in its
+       idle state with the acknowledge low. If ``CTRL.enable`` is still 1 when
+       the reset ends, the core copies the tables again and starts a new stream.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - clears ``CTRL.enable`` and every table entry and sets busy. The core sees
+       the request fall, drains as after a disable and drops its acknowledge,
+       and only then does busy clear.
+
+The minimum length is the two synchronizer stages plus two cycles of internal
+reset. The acknowledge synchronizer in the hclk domain is not reset, so it
+refills during an AHB reset of minimum length.
+
+While ``hresetn`` is low, ``ahb_hreadyout`` is 1. An access whose address phase
+is sampled after ``hresetn`` has risen but while the internal AHB reset is
+still asserted is stalled with ``ahb_hreadyout`` low until the internal reset
+ends, and then performed. No access is lost.
+
+Scan and clock gating
+---------------------
+
+Every flop except the two stages of each synchronizer and reset synchronizer
+is a scan flop (SDFHx1). The flops are swapped after the floorplan and stitched
+by location after global placement into eight chains: seven for the ``clk``
+domain and one for the ``hclk`` domain, each chain in one clock domain. SDFHx1
+has only an inverted output, so every chain inverts at each flop.
+``scan_en`` opens every clock gate through its test enable and holds the
+internal resets inactive.
+
+Clock gates are ICGx1 cells behind ``mlse_clock_gate``: one per decoder unit
+for its datapath while it is idle, one per unit for its local tables, and one
+for the register block's tables. Every clock-gate enable includes the internal
+reset, so a synchronous reset reaches every gated register.
+
+Timing budget
+-------------
+
+All targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold is also met at FF.
+Setup uncertainty is 33 ps and hold uncertainty 8 ps.
+
+Port budgets count from the mean clock arrival at the block's registers, and
+the integrator balances the lane's clock to that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside delay
+     - inside the block
+     - structure
+   * - ``west_in_*``, ``west_dec_*``
+     - 722 ps
+     - 356 ps after uncertainty
+     - straight into or out of flops at the west edge
+   * - ``east_dec_*``
+     - 500 ps
+     - 578 ps
+     - straight out of flops at the east edge
+   * - ``ahb_*``
+     - 2.0 ns (of 4.0 ns)
+     - 1.967 ns
+     - register block near the south pins
+
+The decisions come out of OB at the east edge. They reach the west port
+through a pipeline register in the middle of the block, and the east port
+flops have a matching extra stage, so both ports send a beat in the same
+cycle. Port flops are clocked within 30 ps of the mean arrival.
+
+Flop overhead with RVT scan flops (clock-to-output plus setup) and the
+uncertainty take about 190 ps, and the derates about 50 ps, which leaves about
+860 ps of logic and wire in each stage.
