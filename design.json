@@ -10,6 +10,10 @@
     "rtl/mlse_control.sv",
     "rtl/mlse_input.sv",
     "rtl/mlse_scatter.sv",
+    "rtl/mlse_unit_tables.sv",
+    "rtl/mlse_unit_buffer.sv",
+    "rtl/mlse_unit_branch.sv",
+    "rtl/mlse_unit_acs.sv",
     "rtl/mlse_unit.sv",
     "rtl/mlse_traceback.sv",
     "rtl/mlse_reorder.sv",
@@ -17,24 +21,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mlse_tb",
-    "files": ["model/mlse_model_pkg.sv", "tb/mlse_tb.sv"],
+    "files": [
+      "model/mlse_model_pkg.sv",
+      "tb/mlse_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=resets",
+      "+test=ahb_reset",
+      "+test=both_resets",
+      "+test=enable",
+      "+test=registers",
+      "+test=reset_timing"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mlse_model_pkg.sv",
-  "macros": ["fakeram7_128x64"],
+  "macros": [
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_symbols_per_cycle_per_unit", "claimed": 0.75},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle_per_unit",
+    "claimed": 0.75
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,250 @@
+// AHB registers and tables
+
+module mlse_regs
+  import mlse_pkg::*;
+(
+  input  logic        hclk,
+  input  logic        hrst,
+  input  logic        hresetn,
+  input  logic        scan_en,
+
+  input  logic        ahb_hsel,
+  input  logic [7:0]  ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic [31:0] ahb_hrdata,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+
+  output logic        table_req,
+  input  logic        table_ack,
+  output logic [8*TABLE_ENTRIES-1:0] tables
+);
+
+  typedef enum logic [1:0] {
+    H_IDLE,
+    H_REQ,
+    H_ACK,
+    H_DROP
+  } handshake_t;
+
+  localparam logic [5:0] CTRL_WORD = 6'd0;
+  localparam logic [5:0] STATUS_WORD = 6'd1;
+  localparam logic [3:0] TABLE_FIRST_WORD = 4'd4;
+
+  logic       access_valid;
+  logic [7:0] access_addr;
+  logic       access_write;
+  logic [2:0] access_size;
+
+  logic       phase_valid;
+  logic [7:0] phase_addr;
+  logic       phase_write;
+  logic [2:0] phase_size;
+  logic       phase_error;
+  logic       decode_now;
+
+  logic       ready_q;
+  logic       resp_q;
+
+  logic       data_done;
+  logic       write_done;
+  logic [3:0] lane_enable;
+  logic       ctrl_write;
+  logic       table_write;
+  logic [TABLE_ENTRIES-1:0] entry_write;
+  logic       table_clk;
+
+  logic       enable;
+  logic       enable_next;
+  handshake_t handshake;
+  handshake_t handshake_next;
+  logic       ack_sync;
+  logic       busy;
+  logic       busy_next;
+
+  logic [31:0] table_word [TABLE_ENTRIES/4];
+
+  // Decode the window
+  function automatic logic in_tables(logic [7:0] addr);
+    return addr[7:6] == 2'b00 && addr[5:4] != 2'b00;
+  endfunction
+
+  function automatic logic access_error(logic [7:0] addr, logic [2:0] size, logic write, logic locked);
+    logic aligned;
+    logic mapped;
+    aligned = size == 3'd0 || (size == 3'd1 && !addr[0]) || (size == 3'd2 && addr[1:0] == 2'b00);
+    mapped = in_tables(addr) || addr[7:3] == 5'd0;
+    return !aligned || !mapped || (in_tables(addr) && write && locked);
+  endfunction
+
+  // Capture the address phase
+  // These flops have no reset, so that a transfer sampled while hrst is still high is kept and served afterwards.
+  always_ff @(posedge hclk) begin
+    if (ahb_hready) begin
+      access_valid <= ahb_hsel && ahb_htrans[1];
+      access_addr <= ahb_haddr;
+      access_write <= ahb_hwrite;
+      access_size <= ahb_hsize;
+    end
+  end
+
+  // Select the transfer decoded at this edge
+  assign phase_valid = ahb_hready ? ahb_hsel && ahb_htrans[1] : access_valid;
+  assign phase_addr = ahb_hready ? ahb_haddr : access_addr;
+  assign phase_write = ahb_hready ? ahb_hwrite : access_write;
+  assign phase_size = ahb_hready ? ahb_hsize : access_size;
+
+  // Judge table writes against busy as it stands in their data phase
+  assign phase_error = phase_valid && access_error(phase_addr, phase_size, phase_write, busy_next);
+
+  // Decode a new address phase, or replay the held one after reset
+  assign decode_now = ahb_hready || (!ready_q && !resp_q);
+
+  // Drive the response
+  // In reset a captured transfer leaves ready low with OKAY, which no transfer does otherwise.
+  // The first edge after reset then decodes it from the held address phase.
+  always_ff @(posedge hclk) begin
+    if (hrst) begin
+      ready_q <= !phase_valid;
+      resp_q <= 1'b0;
+    end else if (decode_now) begin
+      ready_q <= !phase_error;
+      resp_q <= phase_error;
+    end else if (resp_q) begin
+      ready_q <= 1'b1;
+    end
+  end
+
+  assign ahb_hreadyout = hresetn ? ready_q && !hrst : 1'b1;
+  assign ahb_hresp = resp_q;
+
+  // Complete an OKAY data phase
+  assign data_done = access_valid && ready_q && !resp_q && ahb_hready;
+  assign write_done = data_done && access_write;
+
+  // Select byte lanes
+  always_comb begin
+    case (access_size[1:0])
+      2'd0: lane_enable = 4'b0001 << access_addr[1:0];
+      2'd1: lane_enable = access_addr[1] ? 4'b1100 : 4'b0011;
+      default: lane_enable = 4'b1111;
+    endcase
+  end
+
+  assign ctrl_write = write_done && access_addr[7:2] == CTRL_WORD && lane_enable[0];
+  assign table_write = write_done && in_tables(access_addr);
+
+  // Update enable
+  assign enable_next = ctrl_write ? ahb_hwdata[0] : enable;
+
+  always_ff @(posedge hclk) begin
+    if (hrst) begin
+      enable <= 1'b0;
+    end else begin
+      enable <= enable_next;
+    end
+  end
+
+  // Synchronize the core acknowledge
+  mlse_sync u_ack_sync (
+    .clk (hclk),
+    .d   (table_ack),
+    .q   (ack_sync)
+  );
+
+  // Step the enable handshake
+  always_comb begin
+    handshake_next = handshake;
+    case (handshake)
+      H_IDLE: begin
+        if (enable) begin
+          handshake_next = H_REQ;
+        end
+      end
+      H_REQ: begin
+        if (ack_sync) begin
+          handshake_next = H_ACK;
+        end
+      end
+      H_ACK: begin
+        if (!enable) begin
+          handshake_next = H_DROP;
+        end
+      end
+      default: begin
+        if (!ack_sync) begin
+          handshake_next = H_IDLE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge hclk) begin
+    if (hrst) begin
+      handshake <= H_DROP;
+    end else begin
+      handshake <= handshake_next;
+    end
+  end
+
+  // Drive the request from a flop of its own, because it crosses to the core clock
+  always_ff @(posedge hclk) begin
+    if (hrst) begin
+      table_req <= 1'b0;
+    end else begin
+      table_req <= handshake_next == H_REQ || handshake_next == H_ACK;
+    end
+  end
+
+  assign busy = enable || handshake != H_IDLE;
+  assign busy_next = enable_next || handshake_next != H_IDLE;
+
+  // Select table entries to write
+  for (genvar i = 0; i < TABLE_ENTRIES; i++) begin : g_entry_write
+    assign entry_write[i] = table_write && access_addr[5:2] == TABLE_FIRST_WORD + 4'(i / 4) && lane_enable[i % 4];
+  end
+
+  // Gate the table clock, open in reset so that the entries clear
+  mlse_clock_gate u_table_gate (
+    .clk       (hclk),
+    .enable    (table_write || hrst),
+    .scan_en   (scan_en),
+    .gated_clk (table_clk)
+  );
+
+  // Store the tables
+  always_ff @(posedge table_clk) begin
+    if (hrst) begin
+      tables <= '0;
+    end else begin
+      for (int i = 0; i < TABLE_ENTRIES; i++) begin
+        if (entry_write[i]) begin
+          tables[8*i +: 8] <= ahb_hwdata[8*(i % 4) +: 8];
+        end
+      end
+    end
+  end
+
+  // Read back
+  for (genvar w = 0; w < TABLE_ENTRIES / 4; w++) begin : g_table_word
+    assign table_word[w] = tables[32*w +: 32];
+  end
+
+  always_comb begin
+    ahb_hrdata = '0;
+    if (in_tables(access_addr)) begin
+      ahb_hrdata = table_word[access_addr[5:2] - TABLE_FIRST_WORD];
+    end else if (access_addr[7:2] == CTRL_WORD) begin
+      ahb_hrdata[0] = enable;
+    end else if (access_addr[7:2] == STATUS_WORD) begin
+      ahb_hrdata[0] = !busy;
+      ahb_hrdata[1] = ack_sync;
+      ahb_hrdata[11:8] = 4'(NUM_UNITS);
+    end
+  end
+
+endmodule

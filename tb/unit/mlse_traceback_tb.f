@@ -1,0 +1,6 @@
+rtl/mlse_pkg.sv
+rtl/mlse_sram.sv
+rtl/mlse_traceback.sv
+models/fakeram7_128x64.sv
+tb/unit/mlse_traceback_ref_pkg.sv
+tb/unit/mlse_traceback_tb.sv
