@@ -115,7 +115,8 @@ Ports
      - out
      - 1
      - ``hclk``
-     - 0 extends the data phase; 1 while ``hresetn`` is low
+     - 0 extends the data phase; 1 from the second ``hclk`` edge after
+       ``hresetn`` is sampled low until it is released
    * - ``ahb_hresp``
      - out
      - 1

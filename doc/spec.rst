@@ -420,10 +420,14 @@ The minimum length is the two synchronizer stages plus two cycles of internal
 reset. The acknowledge synchronizer in the hclk domain is not reset, so it
 refills during an AHB reset of minimum length.
 
-While ``hresetn`` is low, ``ahb_hreadyout`` is 1. An access whose address phase
-is sampled after ``hresetn`` has risen but while the internal AHB reset is
-still asserted is stalled with ``ahb_hreadyout`` low until the internal reset
-ends, and then performed. No access is lost.
+``hresetn`` reaches nothing but its reset synchronizer, so no output changes
+off an ``hclk`` edge. ``ahb_hreadyout`` comes from a flop that is 1 while the
+internal AHB reset is asserted, that is from the second ``hclk`` edge after
+``hresetn`` is sampled low. The master releases ``hresetn`` synchronously to
+``hclk``, so the internal reset ends two edges later. A transfer whose address
+phase is sampled in that window is stalled with ``ahb_hreadyout`` low until the
+internal reset ends, and is then decoded and performed (or refused with ERROR)
+like any other. The address-phase flops are not reset, so no access is lost.
 
 Scan and clock gating
 ---------------------

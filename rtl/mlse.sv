@@ -117,7 +117,6 @@ module mlse
   mlse_regs u_regs (
     .hclk          (hclk),
     .hrst          (hrst),
-    .hresetn       (hresetn),
     .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),

@@ -42,7 +42,7 @@ module mlse_control
   control_t   state_next;
   logic       copy_step;
   logic [5:0] copy_index;
-  logic [7:0] table_entry [TABLE_ENTRIES];
+  logic [7:0] table_entry [64];
   logic       idle_q;
   logic [2:0] idle_count;
   logic       drained;
@@ -125,8 +125,13 @@ module mlse_control
     end
   end
 
-  for (genvar i = 0; i < TABLE_ENTRIES; i++) begin : g_entry
-    assign table_entry[i] = tables[8*i +: 8];
+  // Fill the unused top of the index range, so that every index is defined
+  for (genvar i = 0; i < 64; i++) begin : g_entry
+    if (i < TABLE_ENTRIES) begin : g_table
+      assign table_entry[i] = tables[8*i +: 8];
+    end else begin : g_unused
+      assign table_entry[i] = '0;
+    end
   end
 
   // Drive the table bus

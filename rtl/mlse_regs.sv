@@ -5,7 +5,6 @@ module mlse_regs
 (
   input  logic        hclk,
   input  logic        hrst,
-  input  logic        hresetn,
   input  logic        scan_en,
 
   input  logic        ahb_hsel,
@@ -66,7 +65,7 @@ module mlse_regs
   logic       busy;
   logic       busy_next;
 
-  logic [31:0] table_word [TABLE_ENTRIES/4];
+  logic [31:0] table_word [16];
 
   // Decode the window
   function automatic logic in_tables(logic [7:0] addr);
@@ -106,7 +105,8 @@ module mlse_regs
 
   // Drive the response
   // In reset a captured transfer leaves ready low with OKAY, which no transfer does otherwise.
-  // The first edge after reset then decodes it from the held address phase.
+  // The first edge after reset then decodes it from the held address phase. With no transfer,
+  // ready stays high through reset.
   always_ff @(posedge hclk) begin
     if (hrst) begin
       ready_q <= !phase_valid;
@@ -119,7 +119,7 @@ module mlse_regs
     end
   end
 
-  assign ahb_hreadyout = hresetn ? ready_q && !hrst : 1'b1;
+  assign ahb_hreadyout = ready_q;
   assign ahb_hresp = resp_q;
 
   // Complete an OKAY data phase
@@ -229,15 +229,19 @@ module mlse_regs
     end
   end
 
-  // Read back
-  for (genvar w = 0; w < TABLE_ENTRIES / 4; w++) begin : g_table_word
-    assign table_word[w] = tables[32*w +: 32];
+  // Read back, with the words below the tables at zero so that every index is defined
+  for (genvar w = 0; w < 16; w++) begin : g_table_word
+    if (w < TABLE_FIRST_WORD) begin : g_below
+      assign table_word[w] = '0;
+    end else begin : g_table
+      assign table_word[w] = tables[32*(w-TABLE_FIRST_WORD) +: 32];
+    end
   end
 
   always_comb begin
     ahb_hrdata = '0;
     if (in_tables(access_addr)) begin
-      ahb_hrdata = table_word[access_addr[5:2] - TABLE_FIRST_WORD];
+      ahb_hrdata = table_word[access_addr[5:2]];
     end else if (access_addr[7:2] == CTRL_WORD) begin
       ahb_hrdata[0] = enable;
     end else if (access_addr[7:2] == STATUS_WORD) begin

@@ -103,7 +103,6 @@ module mlse_regs_tb;
   mlse_regs dut (
     .hclk          (hclk),
     .hrst          (hrst),
-    .hresetn       (hresetn),
     .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
@@ -384,8 +383,8 @@ module mlse_regs_tb;
     mirror_next = mirror;
 
     // Check every cycle once the first reset has acted
-    if (!hresetn) begin
-      check(ahb_hreadyout === 1'b1, "HREADYOUT low while hresetn is low");
+    if (!hresetn && hrst) begin
+      check(ahb_hreadyout === 1'b1, "HREADYOUT low while in reset");
     end
     if (checking) begin
       check(table_req === m_req, "table_req differs from the model");
