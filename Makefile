@@ -1,0 +1,108 @@
+# IRURTZUN-MLSE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Design and folders
+DESIGN := mlse
+BUILD_DIR := build/$(DESIGN)
+STAMP_DIR := $(BUILD_DIR)/stamps
+LOG_DIR := $(BUILD_DIR)/logs
+THREADS ?= 4
+export THREADS
+
+# Sources as the design file lists them
+design_field = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); \
+  print(" ".join(map(str, value)) if isinstance(value, list) else value)')
+RTL_FILES := $(call design_field,["files"])
+MODEL_FILES := $(sort $(wildcard models/*.sv))
+BENCH_TOP := $(call design_field,["bench"]["top"])
+BENCH_FILES := $(call design_field,["bench"]["files"])
+BENCH_PERIOD := $(call design_field,["clocks"][0]["period_ns"])
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# Slow corner Liberty, SRAM last
+# Synthesis maps to RVT and LVT, with flops and clock gates from RVT. Repair in layout may also take SLVT cells, so
+# checks of a layout read every flavor. The kit's compressed files are unpacked into the build folder.
+LIB_SOURCE_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_DIR := $(BUILD_DIR)/lib
+LIB_GROUPS := AO INVBUF OA SIMPLE
+lib_sources = $(foreach vt,$(1),$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_SOURCE_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
+lib_unpacked = $(patsubst $(LIB_SOURCE_DIR)/%.gz,$(LIB_DIR)/%,$(1))
+sequential = $(foreach vt,$(1),$(LIB_SOURCE_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+LIB_SOURCES := $(call lib_sources,RVT LVT)
+LIB_PLAIN := $(call sequential,RVT) $(LIB_SOURCE_DIR)/fakeram7_128x64.lib
+LIB_FILES := $(call lib_unpacked,$(LIB_SOURCES)) $(LIB_PLAIN)
+CHECK_LIB_FILES := $(call lib_unpacked,$(call lib_sources,RVT LVT SLVT)) $(call sequential,RVT LVT SLVT) \
+  $(LIB_SOURCE_DIR)/fakeram7_128x64.lib
+
+$(LIB_DIR)/%.lib: $(LIB_SOURCE_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@.part
+	mv $@.part $@
+
+# Stages and their results
+STAGES := synth floorplan pdn place
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+FLOORPLAN_DB := $(BUILD_DIR)/floorplan.odb
+PDN_DB := $(BUILD_DIR)/pdn.odb
+PLACE_DB := $(BUILD_DIR)/place.odb
+PLACE_DEF := $(BUILD_DIR)/place.def
+FLOORPLAN_DEF := $(BUILD_DIR)/floorplan.def
+
+# Inputs of each stage
+# A layout stage reads its own script and every shared script of the flow, besides the result of the stage before.
+FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES),flow/$(stage).tcl),$(sort $(wildcard flow/*.tcl)))
+SDC_INPUTS := constraints/func.sdc /opt/signoff/sdc.tcl
+INPUTS_synth := design.json $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl $(LIB_SOURCES) $(LIB_PLAIN)
+INPUTS_floorplan := $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SHARED) $(SDC_INPUTS)
+INPUTS_pdn := $(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_SHARED)
+INPUTS_place := $(PDN_DB) flow/place.tcl $(FLOW_SHARED) $(SDC_INPUTS)
+
+# Stamp each stage with the hash of its inputs
+# The stamp is rewritten only when the hash changes, so a stage is redone when its inputs change in content and not
+# when only their dates do.
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST)
+$(STAMP_DIR)/pdn.sha: $(FLOORPLAN_DB)
+$(STAMP_DIR)/place.sha: $(PDN_DB)
+
+.PHONY: all synth floorplan pdn place sim lint eqcheck early check ci FORCE
+FORCE:
+
+all: place
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DB)
+pdn: $(PDN_DB)
+place: $(PLACE_DB)
+
+$(FLOORPLAN_DEF): $(FLOORPLAN_DB)
+$(PLACE_DEF): $(PLACE_DB)
+
+# Tool commands of the stages and checks
+include tools/tools.mk
+
+# Sign-off checks of the placed layout's constraints and taps
+early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+# Floorplan and scan targets of the placed layout
+check: $(PLACE_DEF)
+	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF)
+	scripts/slvt_share $(PLACE_DEF)
+
+# Continuous integration
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) check
+	$(MAKE) eqcheck
+	$(MAKE) early
