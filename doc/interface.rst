@@ -115,8 +115,8 @@ Ports
      - out
      - 1
      - ``hclk``
-     - 0 extends the data phase; 1 from the second ``hclk`` edge after
-       ``hresetn`` is sampled low until it is released
+     - 0 extends the data phase; 1 from the third ``hclk`` edge at which
+       ``hresetn`` is low
    * - ``ahb_hresp``
      - out
      - 1
@@ -213,10 +213,11 @@ Requests that meet
    * - enable set, cleared and a table write in consecutive transfers
      - the table write gets ERROR, because busy stays 1 until the handshake has
        completed
-   * - access whose address phase is sampled in the first cycle after
-       ``hresetn`` rises
-     - stalled with ``ahb_hreadyout`` 0 until the internal reset ends, then
-       performed once
+   * - access whose address phase is sampled in the first or second cycle
+       after ``hresetn`` rises, while the internal reset is still asserted
+     - decoded at once against the reset state: a CTRL write is performed, a
+       read returns the reset value, a table write gets ERROR (busy is 1 in
+       reset); from the third cycle on, accesses behave as usual
    * - ``west_in_valid`` high in the first cycle after ``rst_n`` rises
      - not accepted; ``west_in_ready`` rises only after the tables have been
        copied

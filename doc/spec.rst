@@ -421,13 +421,15 @@ reset. The acknowledge synchronizer in the hclk domain is not reset, so it
 refills during an AHB reset of minimum length.
 
 ``hresetn`` reaches nothing but its reset synchronizer, so no output changes
-off an ``hclk`` edge. ``ahb_hreadyout`` comes from a flop that is 1 while the
-internal AHB reset is asserted, that is from the second ``hclk`` edge after
-``hresetn`` is sampled low. The master releases ``hresetn`` synchronously to
-``hclk``, so the internal reset ends two edges later. A transfer whose address
-phase is sampled in that window is stalled with ``ahb_hreadyout`` low until the
-internal reset ends, and is then decoded and performed (or refused with ERROR)
-like any other. The address-phase flops are not reset, so no access is lost.
+off an ``hclk`` edge. ``ahb_hreadyout`` comes from a flop that the internal
+reset sets, so it is 1 from the third ``hclk`` edge at which ``hresetn`` is
+low. The internal reset ends two edges after ``hresetn`` is sampled high. A
+transfer whose address phase is sampled in that window is decoded at once
+against the reset state of the registers, like any other transfer: a CTRL
+write is performed, a read returns the reset values, and a table write is
+refused with ERROR because busy is 1 in reset. No access is lost. The
+address-phase flops are not reset; in reset they sample every cycle, so the
+idle master clears them.
 
 Scan and clock gating
 ---------------------

@@ -44,7 +44,6 @@ module mlse_regs
   logic       phase_write;
   logic [2:0] phase_size;
   logic       phase_error;
-  logic       decode_now;
 
   logic       ready_q;
   logic       resp_q;
@@ -81,10 +80,11 @@ module mlse_regs
   endfunction
 
   // Capture the address phase
-  // These flops have no reset, so that a transfer sampled while hrst is still high is kept and served afterwards.
+  // These flops have no reset. In reset they sample every cycle, since HREADY is this slave's own HREADYOUT,
+  // whose state is unknown at power-up, and the master's idle HSEL and HTRANS then clear the valid bit.
   always_ff @(posedge hclk) begin
-    if (ahb_hready) begin
-      access_valid <= ahb_hsel && ahb_htrans[1];
+    if (ahb_hready || hrst) begin
+      access_valid <= ahb_hsel && ahb_htrans[1] && ahb_hready;
       access_addr <= ahb_haddr;
       access_write <= ahb_hwrite;
       access_size <= ahb_hsize;
@@ -97,21 +97,18 @@ module mlse_regs
   assign phase_write = ahb_hready ? ahb_hwrite : access_write;
   assign phase_size = ahb_hready ? ahb_hsize : access_size;
 
-  // Judge table writes against busy as it stands in their data phase
-  assign phase_error = phase_valid && access_error(phase_addr, phase_size, phase_write, busy_next);
-
-  // Decode a new address phase, or replay the held one after reset
-  assign decode_now = ahb_hready || (!ready_q && !resp_q);
+  // Judge table writes against busy as it stands in their data phase, which reset holds at 1
+  assign phase_error = phase_valid && access_error(phase_addr, phase_size, phase_write, busy_next || hrst);
 
   // Drive the response
-  // In reset a captured transfer leaves ready low with OKAY, which no transfer does otherwise.
-  // The first edge after reset then decodes it from the held address phase. With no transfer,
-  // ready stays high through reset.
+  // A transfer sampled in the last cycles of the internal reset, once the master has left its own reset, is
+  // decoded like any other, so it is never lost. Otherwise reset drives an idle response, and ends an ERROR in
+  // progress with its second cycle.
   always_ff @(posedge hclk) begin
-    if (hrst) begin
-      ready_q <= !phase_valid;
-      resp_q <= 1'b0;
-    end else if (decode_now) begin
+    if (hrst && !(ahb_hsel && ahb_htrans[1] && ahb_hready)) begin
+      ready_q <= 1'b1;
+      resp_q <= resp_q && !ready_q;
+    end else if (ahb_hready) begin
       ready_q <= !phase_error;
       resp_q <= phase_error;
     end else if (resp_q) begin
@@ -141,8 +138,10 @@ module mlse_regs
   // Update enable
   assign enable_next = ctrl_write ? ahb_hwdata[0] : enable;
 
+  // A CTRL write that completes at the last edge of reset takes effect; garbage from power-up is cleared by the
+  // reset edges before it, in which no transfer can complete.
   always_ff @(posedge hclk) begin
-    if (hrst) begin
+    if (hrst && !ctrl_write) begin
       enable <= 1'b0;
     end else begin
       enable <= enable_next;

@@ -359,7 +359,7 @@ module mlse_regs_tb;
     if (!hrst && dut.table_write) begin
       dut_table_writes++;
     end
-    if (!hrst && dut.ctrl_write) begin
+    if ((!hrst || hresetn) && dut.ctrl_write) begin
       dut_ctrl_writes++;
     end
   end
@@ -378,8 +378,10 @@ module mlse_regs_tb;
     model_state_t          state_next;
     bit                    expect_error;
     bit                    ok_write;
+    bit                    ctrl_written;
 
     enable_next = m_enable;
+    ctrl_written = 1'b0;
     mirror_next = mirror;
 
     // Check every cycle once the first reset has acted
@@ -432,6 +434,7 @@ module mlse_regs_tb;
           if (ok_write && data_t.addr == 8'h00) begin
             ok_ctrl_writes++;
             enable_next = ahb_hwdata[0];
+            ctrl_written = 1'b1;
           end
           if (ok_write && is_table(data_t.addr)) begin
             ok_table_writes++;
@@ -517,7 +520,7 @@ module mlse_regs_tb;
     endcase
     if (hrst) begin
       m_state <= M_DROP;
-      m_enable <= 1'b0;
+      m_enable <= ctrl_written ? enable_next : 1'b0;
       m_req <= 1'b0;
       mirror <= '0;
     end else begin
@@ -649,13 +652,17 @@ module mlse_regs_tb;
     start_delay = delay;
     bus_reset = 1'b0;
     wait_done(id_read);
-    check(!result_error[id_write], "first write after reset refused");
     if (delay < 2) begin
-      check(result_waits[id_write] > 0, "first write after reset was not sampled during the internal reset");
+      check(result_error[id_write], "table write sampled during the internal reset not refused");
+      check(result_data[id_read] == 32'h0, "table write sampled during the internal reset changed the table");
+      check(dut_table_writes == writes_before,
+            $sformatf("table write sampled during the internal reset performed %0d times", dut_table_writes - writes_before));
+    end else begin
+      check(!result_error[id_write], "first write after reset refused");
+      check(result_data[id_read] == value, "first write after reset lost");
+      check(dut_table_writes == writes_before + 1,
+            $sformatf("first write after reset performed %0d times", dut_table_writes - writes_before));
     end
-    check(result_data[id_read] == value, "first write after reset lost");
-    check(dut_table_writes == writes_before + 1,
-          $sformatf("first write after reset performed %0d times", dut_table_writes - writes_before));
     if (use_error) begin
       wait_done(id_bad);
       check(result_error[id_bad], "unmapped read after reset not refused");
