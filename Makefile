@@ -74,7 +74,8 @@ $(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST)
 $(STAMP_DIR)/pdn.sha: $(FLOORPLAN_DB)
 $(STAMP_DIR)/place.sha: $(PDN_DB)
 
-.PHONY: all synth floorplan pdn place sim lint eqcheck early check ci FORCE
+.PHONY: all synth floorplan pdn place sim lint eqcheck early check check-cases model-cases xcheck scan scan-cases \
+  function ci FORCE
 FORCE:
 
 all: place
@@ -99,10 +100,24 @@ check: $(PLACE_DEF)
 	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF)
 	scripts/slvt_share $(PLACE_DEF)
 
+# The floorplan check must reject a moved pin and a mirrored SRAM
+check-cases: $(PLACE_DEF)
+	python3 tests/cases/floorplan_bad_inputs.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF)
+
+# Bench, coverage and mutants in sign-off's own runs
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function
+
 # Continuous integration
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) function
+	$(MAKE) model-cases
+	$(MAKE) xcheck
+	$(MAKE) scan-cases
 	$(MAKE) place
 	$(MAKE) check
+	$(MAKE) check-cases
+	$(MAKE) scan
 	$(MAKE) eqcheck
 	$(MAKE) early

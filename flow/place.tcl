@@ -76,5 +76,40 @@ close $output
 analyze_power_grid -net VDD
 analyze_power_grid -net VSS
 
+# Stop on an unconstrained endpoint, an illegal macro or an unconnected supply
+# The constraints are read again with scan_en held, as in sign-off's functional mode.
+read_sdc $sdc
+if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
+  error "place: unconstrained endpoints or unclocked registers"
+}
+foreach net {VDD VSS} {
+  if {[check_power_grid -net $net] != 1} {
+    error "place: $net is not connected as one grid"
+  }
+}
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set macros [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set inst
+}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "place: [$inst getName] lies outside the core"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "place: [$inst getName] is not fixed"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "place: [$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
 write_db $::env(OUT)
 write_def [file rootname $::env(OUT)].def
+write_verilog [file rootname $::env(OUT)].v
