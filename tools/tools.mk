@@ -67,3 +67,67 @@ eqcheck: $(EQ_FROM) $(SYNTH_NETLIST) $(CHECK_LIB_FILES)
 	sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQ_WALL)|' -e "s|@GOLDEN_X@|$$golden_x|" \
 	  -e "s|@LIBS@|$${libs%, }|" tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
+
+# Reference model on its case files
+MODEL_DIR := $(BUILD_DIR)/model
+MODEL_CASES := $(sort $(wildcard tests/cases/model_*.txt))
+
+model-cases: model/mlse_model_pkg.sv model/mlse_model_run.sv $(MODEL_CASES)
+	mkdir -p $(MODEL_DIR)
+	python3 model/make_cases.py --check $(MODEL_CASES)
+	for case in $(MODEL_CASES); do \
+	  echo "model: $$case"; \
+	  poppy sim model/mlse_model_pkg.sv model/mlse_model_run.sv --top mlse_model_run --seed $(SIM_SEED) \
+	    +case=$$case 2>&1 | tee $(MODEL_DIR)/$$(basename $$case .txt).log; \
+	  grep -qx 'MODEL PASS' $(MODEL_DIR)/$$(basename $$case .txt).log; \
+	done
+
+# Four-state reset check of the RTL
+XCHECK_DIR := $(BUILD_DIR)/xcheck
+XCHECK_FILES := $(RTL_FILES) $(MODEL_FILES) tb/mlse_reset_x_tb.sv
+
+xcheck: $(XCHECK_FILES)
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(XCHECK_FILES) > $(XCHECK_DIR)/files.f
+	poppy sim -f $(XCHECK_DIR)/files.f --top mlse_reset_x_tb --seed $(SIM_SEED) --threads $(THREADS) \
+	  2>&1 | tee $(XCHECK_DIR)/run.log
+	tail -n 1 $(XCHECK_DIR)/run.log | grep -qx 'XCHECK PASS'
+
+# Scan shift simulation through every chain of a layout's netlist
+SCAN_DIR := $(BUILD_DIR)/scan
+SCAN_DEF ?= $(PLACE_DEF)
+SCAN_NETLIST ?= $(BUILD_DIR)/place.v
+
+scan: $(SCAN_DEF) scripts/scan_chains.py tb/mlse_scan_tb.sv models/fakeram7_128x64.sv
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py $(SCAN_DEF) --plusargs $(SCAN_DIR)/chains.f --report $(SCAN_DIR)/chains.rpt \
+	  --models $(SCAN_DIR)/cells
+	python3 scripts/scan_chains.py $(SCAN_NETLIST)
+	printf '%s\n' $$(cat $(SCAN_DIR)/cells/cells.f) models/fakeram7_128x64.sv $(SCAN_NETLIST) tb/mlse_scan_tb.sv \
+	  > $(SCAN_DIR)/files.f
+	poppy sim -f $(SCAN_DIR)/files.f -f $(SCAN_DIR)/chains.f --top mlse_scan_tb --seed $(SIM_SEED) \
+	  --threads $(THREADS) -nospecify 2>&1 | tee $(SCAN_DIR)/run.log
+	tail -n 1 $(SCAN_DIR)/run.log | grep -qx 'SCAN PASS'
+
+# Scan tracer and testbench on the hand-stitched netlists: the good one passes, the broken one fails both
+SCAN_CASE_DIR := $(BUILD_DIR)/scan_cases
+
+scan-cases: scripts/scan_chains.py tb/mlse_scan_tb.sv tests/cases/scan_small.v tests/cases/scan_small_broken.v
+	mkdir -p $(SCAN_CASE_DIR)
+	python3 scripts/scan_chains.py tests/cases/scan_small.v --plusargs $(SCAN_CASE_DIR)/chains.f \
+	  --models $(SCAN_CASE_DIR)/cells
+	if python3 scripts/scan_chains.py tests/cases/scan_small_broken.v; then exit 1; fi
+	for netlist in scan_small scan_small_broken; do \
+	  printf '%s\n' $$(cat $(SCAN_CASE_DIR)/cells/cells.f) models/fakeram7_128x64.sv tests/cases/$$netlist.v \
+	    tb/mlse_scan_tb.sv > $(SCAN_CASE_DIR)/$$netlist.f; \
+	  if poppy sim -f $(SCAN_CASE_DIR)/$$netlist.f -f $(SCAN_CASE_DIR)/chains.f --top mlse_scan_tb \
+	    --seed $(SIM_SEED) --threads $(THREADS) -nospecify > $(SCAN_CASE_DIR)/$$netlist.log 2>&1; then \
+	    echo 0 > $(SCAN_CASE_DIR)/$$netlist.status; \
+	  else \
+	    echo 1 > $(SCAN_CASE_DIR)/$$netlist.status; \
+	  fi; \
+	done
+	grep -qx 0 $(SCAN_CASE_DIR)/scan_small.status
+	tail -n 1 $(SCAN_CASE_DIR)/scan_small.log | grep -qx 'SCAN PASS'
+	grep -qx 1 $(SCAN_CASE_DIR)/scan_small_broken.status
+	tail -n 1 $(SCAN_CASE_DIR)/scan_small_broken.log | grep -qx 'SCAN FAIL'
