@@ -54,7 +54,7 @@ EQ_DIR := $(BUILD_DIR)/eqcheck
 EQ_FROM ?= $(PLACE_DB)
 EQ_WALL ?= 3600
 
-eqcheck: $(EQ_FROM) $(SYNTH_NETLIST) $(CHECK_LIB_FILES)
+equiv: $(EQ_FROM) $(SYNTH_NETLIST) $(CHECK_LIB_FILES)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in $(LOG_DIR)
 	gatesyn ref --top $(DESIGN) --threads $(THREADS) $(addprefix --lib ,$(CHECK_LIB_FILES)) --remove-port scan_out \
