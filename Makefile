@@ -74,7 +74,7 @@ $(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST)
 $(STAMP_DIR)/pdn.sha: $(FLOORPLAN_DB)
 $(STAMP_DIR)/place.sha: $(PDN_DB)
 
-.PHONY: all synth floorplan pdn place sim lint eqcheck early check check-cases model-cases xcheck scan scan-cases \
+.PHONY: all synth floorplan pdn place sim lint equiv early check check-cases model-cases xcheck scan scan-cases \
   function ci FORCE
 FORCE:
 
@@ -119,5 +119,5 @@ ci:
 	$(MAKE) check
 	$(MAKE) check-cases
 	$(MAKE) scan
-	$(MAKE) eqcheck
+	$(MAKE) equiv
 	$(MAKE) early
