@@ -131,3 +131,11 @@ scan-cases: scripts/scan_chains.py tb/mlse_scan_tb.sv tests/cases/scan_small.v t
 	tail -n 1 $(SCAN_CASE_DIR)/scan_small.log | grep -qx 'SCAN PASS'
 	grep -qx 1 $(SCAN_CASE_DIR)/scan_small_broken.status
 	tail -n 1 $(SCAN_CASE_DIR)/scan_small_broken.log | grep -qx 'SCAN FAIL'
+
+# Tools that the build needs
+tools-check:
+	for tool in signoff gatesyn laypnr poppy eqcheck openroad verilator python3; do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	  echo "tools: $$tool found"; \
+	done
+	test -d $(FLOW_HOME)/platforms/asap7 || { echo "tools: the ASAP7 platform is missing"; exit 1; }
