@@ -75,7 +75,7 @@ $(STAMP_DIR)/pdn.sha: $(FLOORPLAN_DB)
 $(STAMP_DIR)/place.sha: $(PDN_DB)
 
 .PHONY: all synth floorplan pdn place sim lint equiv early check check-cases model-cases xcheck scan scan-cases \
-  function ci FORCE
+  function ci ci-steps tools-check FORCE
 FORCE:
 
 all: place
@@ -110,14 +110,10 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function
 
 # Continuous integration
+CI_STEPS := tools-check function model-cases xcheck scan-cases place check check-cases scan equiv early
+
+ci-steps:
+	@echo $(CI_STEPS)
+
 ci:
-	$(MAKE) function
-	$(MAKE) model-cases
-	$(MAKE) xcheck
-	$(MAKE) scan-cases
-	$(MAKE) place
-	$(MAKE) check
-	$(MAKE) check-cases
-	$(MAKE) scan
-	$(MAKE) equiv
-	$(MAKE) early
+	$(foreach step,$(CI_STEPS),$(MAKE) $(step) &&) true

@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow on the commit that it names. Setup slack is at SS,
+0.63 V, 100 C with 5% OCV and 33 ps of uncertainty, against the 1,111 ps clock.
+Before the clock tree, clocks are ideal and hold is not judged. Area is the
+standard-cell area reported by the placement stage, SRAMs included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 1
+     - faa1351
+     - synthesis
+     - -933 (estimate)
+     - -161,349 (estimate)
+     - not judged
+     - not run
+     - not run
+     - 11,350
+     - :doc:`001_sizing`
+   * - 2
+     - 2f87684
+     - placement
+     - -944.7 (clk +101.4)
+     - -944.7
+     - not judged
+     - 0 (trial global route)
+     - not run
+     - 12,657
+     - :doc:`002_first_placement`
+   * - 3
+     - a58409d
+     - placement
+     - +26.7
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 12,630
+     - :doc:`002_first_placement`
