@@ -50,3 +50,38 @@ output_ns = [0.0, 2.0]
 name = "scan_*"
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# Inputs that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS bit 0 only tells SEQ from NONSEQ and BUSY from IDLE, which a slave that answers every transfer alike does not need"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.table_req"]
+reason = "the enable request enters the core clock through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.table_ack"]
+reason = "the core acknowledge enters the AHB clock through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.tables"]
+to = ["u_control.table_value"]
+reason = "the tables cannot be written while the request is up, and the core samples them only in its copy state, which follows from the request synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is synchronized for assertion and release by its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "the AHB reset is synchronized for assertion and release by its own two-flop synchronizer"
