@@ -1,0 +1,81 @@
+# Stage reports
+
+source $::env(PROJECT_ROOT)/scripts/clock_report
+
+proc report_heading {file title} {
+  set output [open $file a]
+  puts $output "\n$title\n"
+  close $output
+}
+
+# Write slack at each corner, the worst paths, skew, latency and limit violations to a file
+proc report_stage_timing {report} {
+  global corners
+  file delete $report
+  report_heading $report "Setup slack, worst over the corners"
+  report_worst_slack -max -digits 1 >> $report
+  report_tns -max -digits 1 >> $report
+  report_heading $report "Hold slack, worst over the corners"
+  report_worst_slack -min -digits 1 >> $report
+  report_tns -min -digits 1 >> $report
+  foreach corner $corners {
+    report_heading $report "Worst slack of each group at $corner, setup then hold"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 1 >> $report
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 1 >> $report
+  }
+  report_heading $report "Worst setup path of each group at [lindex $corners 0]"
+  report_checks -path_delay max -scenes [lindex $corners 0] -group_path_count 1 -fields {slew capacitance fanout} \
+    -digits 1 >> $report
+  report_heading $report "Worst hold path of each group at [lindex $corners end]"
+  report_checks -path_delay min -scenes [lindex $corners end] -group_path_count 1 -fields {slew capacitance fanout} \
+    -digits 1 >> $report
+  report_heading $report "Clock skew, clock gates included"
+  report_clock_skew -setup -digits 1 >> $report
+  report_clock_skew -hold -digits 1 >> $report
+  report_heading $report "Clock latency"
+  report_clock_latency -digits 1 >> $report
+  report_heading $report "Slew, capacitance and fanout violations"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+# Write the area, the cell count and the buffers and inverters by size to a file
+proc report_stage_area {report} {
+  set cells 0
+  set tree 0
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    incr cells
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"
+          && [regexp {^(BUF|INV)} [$master getName]]} {
+        incr tree
+      }
+    }
+    dict incr counts [regsub {_ASAP7.*} [$master getName] ""]
+  }
+  report_design_area > $report
+  set output [open $report a]
+  puts $output "cells: $cells (taps, fill and SRAMs aside)"
+  puts $output "clock tree cells: $tree"
+  foreach name [lsort [dict keys $counts]] {
+    if {[regexp {^(BUF|INV|HB)} $name]} {
+      puts $output [format "%-10s %6d" $name [dict get $counts $name]]
+    }
+  }
+  close $output
+}
+
+# Return the number of markers in a report of the detailed router
+proc count_markers {file} {
+  set input [open $file]
+  set count 0
+  while {[gets $input line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $input
+  return $count
+}
