@@ -24,6 +24,25 @@ $(PLACE_DB): $(STAMP_DIR)/place.sha
 	mkdir -p $(LOG_DIR)
 	$(STAGE_ENV) IN=$(PDN_DB) OUT=$@ $(ROUTER) flow/place.tcl 2>&1 | tee $(LOG_DIR)/place.log
 
+$(CTS_DB): $(STAMP_DIR)/cts.sha
+	mkdir -p $(LOG_DIR)
+	$(STAGE_ENV) IN=$(PLACE_DB) OUT=$@ $(ROUTER) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log
+
+$(ROUTE_DB): $(STAMP_DIR)/route.sha
+	mkdir -p $(LOG_DIR)
+	$(STAGE_ENV) IN=$(CTS_DB) OUT=$@ $(ROUTER) flow/route.tcl 2>&1 | tee $(LOG_DIR)/route.log
+
+$(FINAL_DB): $(STAMP_DIR)/finish.sha
+	mkdir -p $(LOG_DIR) $(FINAL_DIR)
+	$(STAGE_ENV) IN=$(ROUTE_DB) OUT=$@ $(ROUTER) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/finish.log
+
+# Hand-off views, one corner a session so that each Liberty view keeps its own corner's delays
+$(VIEWS_DIR)/stamp: $(STAMP_DIR)/views.sha
+	mkdir -p $(LOG_DIR) $(VIEWS_DIR)
+	$(STAGE_ENV) CORNERS=ss IN=$(FINAL_DB) OUT=$(VIEWS_DIR) $(ROUTER) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_ss.log
+	$(STAGE_ENV) CORNERS=ff IN=$(FINAL_DB) OUT=$(VIEWS_DIR) $(ROUTER) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_ff.log
+	touch $@
+
 # Simulation
 # Each run of the design file's bench passes only if the simulator exits 0 and the bench's last line is BENCH PASS.
 SIM_DIR := $(BUILD_DIR)/sim
