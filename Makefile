@@ -44,7 +44,7 @@ $(LIB_DIR)/%.lib: $(LIB_SOURCE_DIR)/%.lib.gz
 	mv $@.part $@
 
 # Stages and their results
-STAGES := synth floorplan pdn place
+STAGES := synth floorplan pdn place cts route finish views
 SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOORPLAN_DB := $(BUILD_DIR)/floorplan.odb
@@ -52,6 +52,14 @@ PDN_DB := $(BUILD_DIR)/pdn.odb
 PLACE_DB := $(BUILD_DIR)/place.odb
 PLACE_DEF := $(BUILD_DIR)/place.def
 FLOORPLAN_DEF := $(BUILD_DIR)/floorplan.def
+CTS_DB := $(BUILD_DIR)/cts.odb
+ROUTE_DB := $(BUILD_DIR)/route.odb
+FINAL_DIR := $(BUILD_DIR)/final
+FINAL_DB := $(FINAL_DIR)/$(DESIGN).odb
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN).v
+VIEWS_DIR := $(BUILD_DIR)/views
 
 # Inputs of each stage
 # A layout stage reads its own script and every shared script of the flow, besides the result of the stage before.
@@ -61,6 +69,10 @@ INPUTS_synth := design.json $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl $(LIB_SOU
 INPUTS_floorplan := $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SHARED) $(SDC_INPUTS)
 INPUTS_pdn := $(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_SHARED)
 INPUTS_place := $(PDN_DB) flow/place.tcl $(FLOW_SHARED) $(SDC_INPUTS)
+INPUTS_cts := $(PLACE_DB) flow/cts.tcl $(FLOW_SHARED) scripts/clock_report $(SDC_INPUTS)
+INPUTS_route := $(CTS_DB) flow/route.tcl $(FLOW_SHARED) scripts/clock_report $(SDC_INPUTS)
+INPUTS_finish := $(ROUTE_DB) flow/finish.tcl $(FLOW_SHARED) scripts/clock_report $(SDC_INPUTS)
+INPUTS_views := $(FINAL_DB) flow/views.tcl $(FLOW_SHARED) constraints/func.sdc constraints/shift.sdc
 
 # Stamp each stage with the hash of its inputs
 # The stamp is rewritten only when the hash changes, so a stage is redone when its inputs change in content and not
@@ -73,23 +85,47 @@ $(STAMP_DIR)/%.sha: FORCE
 $(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST)
 $(STAMP_DIR)/pdn.sha: $(FLOORPLAN_DB)
 $(STAMP_DIR)/place.sha: $(PDN_DB)
+$(STAMP_DIR)/cts.sha: $(PLACE_DB)
+$(STAMP_DIR)/route.sha: $(CTS_DB)
+$(STAMP_DIR)/finish.sha: $(ROUTE_DB)
+$(STAMP_DIR)/views.sha: $(FINAL_DB)
 
-.PHONY: all synth floorplan pdn place sim lint equiv early check check-cases model-cases xcheck scan scan-cases \
+.PHONY: all synth floorplan pdn place cts route finish views picture signoff sim lint equiv early check check-cases model-cases xcheck scan scan-cases \
   function ci ci-steps tools-check FORCE
 FORCE:
 
-all: place
+all: finish
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+finish: $(FINAL_DB)
+views: $(VIEWS_DIR)/stamp
 
 $(FLOORPLAN_DEF): $(FLOORPLAN_DB)
 $(PLACE_DEF): $(PLACE_DB)
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST): $(FINAL_DB)
 
 # Tool commands of the stages and checks
 include tools/tools.mk
+
+# Layout picture of the final block
+picture: $(FINAL_DIR)/$(DESIGN).png
+
+$(FINAL_DIR)/$(DESIGN).png: $(FINAL_DEF) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IN=$(FINAL_DEF) OUT=$@ openroad -exit -no_init flow/image.tcl
+
+# Full sign-off and the project's own checks on the final layout
+signoff: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS)
+	$(MAKE) views picture
+	$(MAKE) scan SCAN_DEF=$(FINAL_DEF) SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) xcheck model-cases
+	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF)
+	scripts/slvt_share $(FINAL_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # Sign-off checks of the placed layout's constraints and taps
 early: $(PLACE_DEF)
