@@ -484,3 +484,73 @@ cycle. Port flops are clocked within 30 ps of the mean arrival.
 Flop overhead with RVT scan flops (clock-to-output plus setup) and the
 uncertainty take about 190 ps, and the derates about 50 ps, which leaves about
 860 ps of logic and wire in each stage.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle whose core gives 46% utilization, counted as
+the standard-cell area of the floorplanned netlist, with every flop at the size
+of its scan flop, plus the SRAMs, over the core. The floorplan stage derives it
+from the synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells, flops as SDFHx1
+     - 9,785.7 um2 (11,500 scan flops, 8 synchronizer flops)
+   * - seven SRAMs
+     - 2,528.1 um2
+   * - core
+     - 200.07 x 133.38 um = 26,685 um2 (46.1%)
+   * - die
+     - 206.55 x 137.70 um = 28,442 um2
+
+The core keeps eight rows of margin above and below and 1.5 times that at the
+sides, so the die has the same aspect as the core. The data flows from west to
+east:
+
+* The west ports sit in the middle of the west edge. Their capture flops,
+  ``west_in_ready`` and the decision flops are held in a 5 um strip at that
+  edge.
+* IB0 and IB1 stand back to back at the west end of the north edge, IB2 and
+  IB3 at the west end of the south edge, 20 um from the west edge. IB0 and IB2
+  face the input stage to their west, IB1 and IB3 face the scatter and the
+  units to their east.
+* SB0 and SB1 sit in the north-east and south-east corners and OB in the
+  middle of the east edge, all with their pins facing west. The east ports sit
+  just north of OB.
+* The AHB, clock, reset and scan ports are on the south edge.
+* The decoder units and the buses between them fill the space between the
+  SRAM rows. The placer arranges them; there are no fences.
+
+Each SRAM is flush with its core edge with its M4 pins on track. A halo of
+1.08 um at its sides and two rows at its ends, and a 5 um soft blockage in
+front of its pin edge, keep room for the hold buffers that its inputs need.
+
+Power grid
+----------
+
+The block uses VDD and VSS. The grid has M1 and M2 rails in every row, M5
+straps at 5.4 um stacked down to M2, M6 and M7 straps at 10.8 um, and an M8 and
+M9 mesh at 5.4 um with 1.6 um straps. The core's M5 straps run over the SRAMs,
+and a macro grid joins their M4 supply stripes. The M9 straps are the block's
+supply pins.
+
+The lane feeds the block from its bump array over the M9 straps. Static IR
+drop is judged with that array modelled as one feed point per bump, on the
+nearest M9 strap of the bump's net: a 50 um grid per rail, VSS offset from VDD
+by 25 um in both directions, 12 points per rail. Each SRAM is counted at
+1.5 mW. The limit is 3% of the supply on each rail; the block is the only level
+of the hierarchy, so the whole limit is its own.
+
+Latency
+-------
+
+A decided symbol leaves the block at both decision ports in the same cycle.
+The delay from the input beat of a sample to its decision depends on the input
+rate and on which unit decodes its block; it is not fixed, and no port relies
+on it. The scatter makes a block available to its unit eight cycles after its
+last word is accepted, and a block takes 128 cycles in its unit. The latency
+of traceback and output has not been measured.
