@@ -49,3 +49,13 @@ standard-cell area reported by the placement stage, SRAMs included.
      - not run
      - 12,630
      - :doc:`002_first_placement`
+   * - 4
+     - ead4589
+     - sign-off
+     - +38.8
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 13,173
+     - :doc:`003_routed`
