@@ -141,7 +141,7 @@ check-cases: $(PLACE_DEF)
 	python3 tests/cases/floorplan_bad_inputs.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF)
 
 # Bench, coverage and mutants in sign-off's own runs
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function
 

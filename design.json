@@ -57,12 +57,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=resets",
-      "+test=ahb_reset",
-      "+test=both_resets",
-      "+test=enable",
-      "+test=registers",
-      "+test=reset_timing"
+      "+test=random +seed=3",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=ahb_reset +seed=1",
+      "+test=both_resets +seed=1",
+      "+test=both_resets +seed=2",
+      "+test=enable +seed=1",
+      "+test=registers +seed=1",
+      "+test=reset_timing +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,7 +10,9 @@ block is hardened as one flat ASAP7 macro with a 900 MHz core clock, a 250 MHz
 AHB-Lite register clock and seven 128x64 single-port SRAMs.
 
 This document is the specification that the RTL, the reference model and the
-testbench are written against. The ports and registers are listed in
+testbench are written against. The RTL is frozen at NUM_UNITS = 6 with the
+outline below. After the freeze, an RTL change needs a reason from a report, a
+review or a failing test. The ports and registers are listed in
 :doc:`interface`, and the findings of the plan review in :doc:`design_review`.
 
 Data formats
@@ -361,6 +363,14 @@ enable starts a new stream with its own warm-up.
 The table bus crosses from hclk to clk. It is a qualified crossing: the
 entries are static while busy is 1, and the core samples them only in the copy
 state, which follows from the request synchronizer.
+
+An AHB reset clears the tables at once, while the core sees the request fall
+only through its synchronizer, up to three ``clk`` cycles later. If the AHB
+reset lands in the last cycles of a copy, the core can finish the copy with a
+mix of old and cleared entries and enter the run state. It leaves the run state
+within those three cycles, before a single block can be complete (a block needs
+128 samples, and at most 18 arrive), so no decision is ever made with the mixed
+tables, and the next enable copies all 48 entries again.
 
 Clocks
 ------
