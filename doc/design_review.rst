@@ -36,7 +36,8 @@ bus.
      - A block-start flag travels with the sample; the history read by the
        first steps of a block is forced to zero and step 0 takes zero metrics.
      - Testbench runs ``workload`` and ``random`` (at least 3 blocks per unit,
-       F1 and F2 entries distinct and nonzero).
+       F1 and F2 entries distinct and nonzero), and the decoder unit's own
+       testbench.
    * - R3
      - The plan's feedback formula, read as register names, took the symbols
        four to six steps back instead of three to five.
@@ -79,11 +80,13 @@ bus.
      - A write to CTRL in the first cycle after ``hresetn`` rises is lost,
        because the internal reset still holds the slave and HREADYOUT is high.
      - serious
-     - HREADYOUT is high while ``hresetn`` is low; the address-phase flops are
-       not reset; such an access is stalled until the internal reset ends and
-       then performed.
-     - Testbench run ``ahb_reset`` (write in the first cycle after the reset,
-       read back), and the same after ``rst_n`` alone in run ``resets``.
+     - HREADYOUT is high in reset; the address-phase flops are not reset; a
+       transfer sampled in the last reset cycles is decoded at once against the
+       reset state, so a CTRL write is performed and a table write refused with
+       ERROR.
+     - Testbench run ``ahb_reset`` (an access in the first cycle after the
+       reset, performed once), the same after ``rst_n`` alone in run
+       ``resets``, and the four-state reset simulation.
    * - R9
      - Enable set, cleared and a table write in consecutive transfers: the
        write completes while the core has already copied the old entry.
@@ -129,8 +132,8 @@ bus.
      - The reset synchronizer synchronizes the assertion too, and the output
        gates are driven from its flop, so the ports change only after a clock
        edge. The entry latency is two cycles.
-     - Testbench run ``resets`` (``rst_n`` asserted at random points within a
-       cycle, outputs checked between edges).
+     - Testbench run ``reset_timing`` (``rst_n`` asserted at random points
+       within a cycle, outputs checked between edges).
    * - R14
      - With a two-word sample buffer a unit must receive its next word within
        8 cycles of asking, but round-robin arbitration among 6 units plus the
