@@ -59,3 +59,13 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 13,173
      - :doc:`003_routed`
+   * - 5
+     - e4f10e0
+     - sign-off, SIGNOFF PASS
+     - +38.8
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 13,173
+     - :doc:`004_signoff`

@@ -5,39 +5,56 @@ IRURTZUN-MLSE is the sequence detector behind the feed-forward equalizer of one
 four-state trellis decoders that use per-survivor decision feedback, and returns
 six 2-bit symbols per cycle to the equalizer (west) and to the FEC (east). It is
 one flat ASAP7 block with a 900 MHz core clock, a 250 MHz AHB-Lite register
-clock and seven 128x64 SRAMs.
+clock and seven 128x64 SRAMs. The RTL is frozen at six decoder units.
 
-![Placed layout](doc/img/layout.png)
+![Routed layout](doc/img/layout.png)
 
-The picture shows the placed block of run 3: input banks at the west end of the
-north and south edges, survivor banks at the east corners and the output buffer
-in the middle of the east edge.
+The picture shows the routed block of run 5: input banks at the west end of the
+north and south edges, survivor banks in the east corners and the output buffer
+in the middle of the east edge. It is `make picture` reduced to 700 pixels and
+16 colours.
 
-**Status: not signed off.** The RTL, model, testbench, constraints and the flow
-through placement are in place; the clock tree, routing and the full sign-off run
-are still open.
+**Status:** signed off. `make signoff` from a clean build gives SIGNOFF PASS in both modes (`func` and `shift`) with every check of the command passed or not applicable, and the project's own checks pass. The figures below were recorded in [runs/signoff.csv](runs/signoff.csv).
 
 ## Targets
 
-Figures are from commit `9f6b506` unless the row names another run. Runs are
-described in [runs/index.rst](runs/index.rst).
+Figures are from run 5 on commit `e4f10e0`, made by `make signoff` from a clean
+build. Runs are described in [runs/index.rst](runs/index.rst).
 
 | target | required | measured | state |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns | +26.7 ps at placement, ideal clock (run 3) | open: no clock tree yet |
-| hold at SS and FF, 8 ps uncertainty | met | not judged before the clock tree | open |
-| AHB clock hclk | 4.0 ns | met at placement (run 2: +1,386 ps) | open: no clock tree yet |
-| scan shift | 10 ns | not timed yet | open |
-| west port budgets | 722 ps outside | met at placement (run 2: `west_dec_valid` +119 ps) | open |
-| east port budget | 500 ps outside | met at placement (run 2: +256 ps) | open |
-| AHB port budgets | 2.0 ns outside | met at placement | open |
-| outline | 1.5:1 at 46% starting utilization | 206.55 x 137.70 um die, 46.09% (run 3) | met, not frozen |
-| signal layers | M1 to M7, M8 and M9 power only | not routed | open |
-| static IR drop | 3% per rail | 2.6% estimate at placement, default activity, all M9 pins fed | open |
-| SLVT share | at most 25% of cells | 9.7% (run 3) | met at placement |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns | +38.8 ps | met |
+| hold at SS, TT and FF, 8 ps uncertainty | met | +12.5 ps (FF) | met |
+| AHB clock `hclk` | 4.0 ns | met in both modes | met |
+| scan shift | 10 ns on both clocks | +569 ps setup at SS | met |
+| west port budgets | 722 ps outside | met (sign-off port budgets and skew) | met |
+| east port budget | 500 ps outside | met | met |
+| AHB port budgets | 2.0 ns outside | met | met |
+| port registers within 30 ps of the mean clock arrival | 30 ps | 11.1 ps | met |
+| outline | 1.5:1 at 46% starting utilization | 206.55 x 137.70 um die, 200.07 x 133.38 um core, 46.1% | met, fixed at RTL freeze |
+| signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | met |
+| static IR drop | 3% per rail, 1.5 mW per SRAM | VDD 2.55%, VSS 2.63% | met (SRAM power is an estimate) |
+| SLVT share | at most 25% of cells | 10.97% | met |
 | sustained throughput | 0.75 symbols per cycle per unit | 0.75 (bench run `workload`) | met |
-| full scan and clock gating | required | 11,500 scan flops in 8 chains, 15 clock gates | met at placement |
-| sign-off | SIGNOFF PASS | lock, design, bench pass; `--early` passes on the placed DEF | open |
+| full scan and clock gating | required | 11,500 scan flops in 8 chains, 13 clock gates, scan shift simulation passes | met |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations, LVS passes | met (SRAM is a black box) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels and faults not applicable; this run wrote the record) | met |
+
+The SRAM model of the kit has one timing view for all corners and an empty
+layout. Its timing, power and IR figures are therefore estimates, and DRC and
+LVS see it as a black box.
+
+## Open items
+
+- Eight mutants survived across the mutant draws that were run. They pass the
+  sign-off bars but have no test that catches them yet: the scatter's word-first
+  and phase-counter logic, the second traceback engine's job queue (never more
+  than one job waits), the traceback's early group close, the reorder's emit
+  condition and the start-state compare of a unit. Their analysis is in
+  [runs/003_routed.rst](runs/003_routed.rst) and [tb/README.rst](tb/README.rst).
+- One branch of the output buffer's arbitration (both traceback engines
+  writing in the same cycle) is never reached by the testbench.
+- The latency of traceback and output has not been measured.
 
 ## Using the repository
 
@@ -45,27 +62,33 @@ The test command is
 
     make ci
 
-which runs the sign-off command's function checks (lock, design, bench and
-mutants), the model cases, the four-state reset simulation, the scan checks, the
-flow through placement, the floorplan check, the equivalence proof of the placed
-netlist and `signoff run --early` on the placed DEF. `.ci/run` calls it.
+which runs the sign-off command's function checks (lock, design, bench,
+coverage and mutants), the model cases, the four-state reset simulation, the scan
+checks, the flow through placement, the floorplan check and its bad inputs, the
+scan shift simulation of the placed netlist, the equivalence proof of the placed
+netlist and `signoff run --early` on the placed DEF. `.ci/run` calls it one step
+at a time. `make signoff` builds every stage to GDS, the hand-off views
+(`build/mlse/views`: LEF, Liberty at SS and FF, netlist, SPEF, SDC of both
+modes) and the picture, runs the project's own checks on the final layout and
+then the whole sign-off.
 
 The build needs the installed sign-off command `signoff`, the four tools listed
 in [tools/README.rst](tools/README.rst) (synthesis, the router, the simulator and
-the equivalence checker), OpenROAD for pictures, Verilator, Python 3 and the
-ASAP7 platform in `$FLOW_HOME/platforms/asap7`. `build/` holds every result and
-is never committed.
+the equivalence checker), OpenROAD for pictures, Verilator, Python 3 with the
+klayout module and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. `build/`
+holds every result and is never committed.
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
+| `models/` | simulation models of the SRAM and the clock gate |
 | `model/` | bit-exact reference model and its case runner |
 | `tb/` | top-level testbench, unit testbenches and the project's own checks |
 | `tests/cases/` | test inputs written for the project |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | floorplan, power grid, placement and scan stitching stages |
-| `scripts/` | floorplan, scan and SLVT checks |
+| `flow/` | floorplan, power grid, placement, clock tree, routing, finishing and view stages |
+| `scripts/` | floorplan, scan, clock, feed point and SLVT scripts |
 | `tools/` | every tool command, with versions |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review |
-| `runs/` | run table and records |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table, records and the recorded sign-off figures |
