@@ -544,15 +544,16 @@ Power grid
 
 The block uses VDD and VSS. The grid has M1 and M2 rails in every row, M5
 straps at 5.4 um stacked down to M2, M6 and M7 straps at 10.8 um, and an M8 and
-M9 mesh at 5.4 um with 1.6 um straps. The core's M5 straps run over the SRAMs,
-and a macro grid joins their M4 supply stripes. The M9 straps are the block's
-supply pins.
+M9 mesh at 5.4 um with 1.6 um straps. Each SRAM has a macro grid of its own:
+M5 straps at 1.08 um across its M4 supply stripes, joined to the core's M6
+straps. The M9 straps are the block's supply pins.
 
 The lane feeds the block from its bump array over the M9 straps. Static IR
 drop is judged with that array modelled as one feed point per bump, on the
 nearest M9 strap of the bump's net: a 50 um grid per rail, VSS offset from VDD
 by 25 um in both directions, 12 points per rail. Each SRAM is counted at
-1.5 mW. The limit is 3% of the supply on each rail; the block is the only level
+1.5 mW, and the drop is judged at the SS corner (0.63 V), where every target
+holds. The limit is 3% of the supply on each rail; the block is the only level
 of the hierarchy, so the whole limit is its own.
 
 Latency

@@ -34,9 +34,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join each SRAM's M4 supply stripes to the core's M5 straps, which run over it
+# Feed each SRAM from M6 down through M5 straps of its own over its M4 supply stripes
+# At the core's M5 pitch only three straps of a net cross each stripe, and the SRAM fell 3.1% at SS, against 1.6%
+# for the cells around it. A 1.08 um pitch puts fifteen straps of each net across the macro.
 define_pdn_grid -name sram -macro -cells {fakeram7_128x64} -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

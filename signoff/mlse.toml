@@ -86,8 +86,10 @@ from = ["hresetn"]
 modes = ["func"]
 reason = "the AHB reset is synchronized for assertion and release by its own two-flop synchronizer"
 
+# Static drop at the slow corner, where every target holds
 # Feed points of the lane's bump array on the M9 straps: a 50 um grid per rail, VSS offset from VDD by
 # (25, 25) um, each point on the nearest M9 strap of its net (scripts/feed_points prints them from the final DEF)
 [power]
+corner = "SS"
 sources.VDD = [["M9", 40.340, 6.350], ["M9", 88.940, 6.350], ["M9", 142.940, 6.350], ["M9", 191.540, 6.350], ["M9", 40.340, 56.350], ["M9", 88.940, 56.350], ["M9", 142.940, 56.350], ["M9", 191.540, 56.350], ["M9", 40.340, 106.350], ["M9", 88.940, 106.350], ["M9", 142.940, 106.350], ["M9", 191.540, 106.350]]
 sources.VSS = [["M9", 16.040, 31.350], ["M9", 64.640, 31.350], ["M9", 113.240, 31.350], ["M9", 167.240, 31.350], ["M9", 16.040, 81.350], ["M9", 64.640, 81.350], ["M9", 113.240, 81.350], ["M9", 167.240, 81.350], ["M9", 16.040, 131.350], ["M9", 64.640, 131.350], ["M9", 113.240, 131.350], ["M9", 167.240, 131.350]]
