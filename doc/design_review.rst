@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the
-requirements and the plan. Each row gives a failing case that they worked
-through, its severity, the fix that the specification now contains, and the
-test or run that covers it. Rows R1 to R11 come from that review. Rows R12 to
-R14 come from a second reading of the plan and from the design of the scatter
-bus.
+Before design work the plan was reviewed against the requirements alone, by
+working concrete cases through it. Each row gives a failing case, its severity,
+the fix that the specification now contains, and the test or run that covers
+it. Rows R1 to R11 come from that review, rows R12 and R13 from a second
+reading of the plan, and row R14 from the design of the scatter bus.
 
 .. list-table::
    :header-rows: 1
