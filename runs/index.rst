@@ -69,3 +69,13 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 13,173
      - :doc:`004_signoff`
+   * - 6
+     - 96d4744
+     - sign-off, SIGNOFF PASS
+     - +29.0
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 13,170
+     - :doc:`005_ir_at_ss`

@@ -9,32 +9,32 @@ clock and seven 128x64 SRAMs. The RTL is frozen at six decoder units.
 
 ![Routed layout](doc/img/layout.png)
 
-The picture shows the routed block of run 5: input banks at the west end of the
+The picture shows the routed block of run 6: input banks at the west end of the
 north and south edges, survivor banks in the east corners and the output buffer
 in the middle of the east edge. It is `make picture` reduced to 700 pixels and
 16 colours.
 
-**Status:** signed off. `make signoff` from a clean build gives SIGNOFF PASS in both modes (`func` and `shift`) with every check of the command passed or not applicable, and the project's own checks pass. The figures below were recorded in [runs/signoff.csv](runs/signoff.csv).
+**Status:** signed off. `make signoff` gives SIGNOFF PASS in both modes (`func` and `shift`) with every check of the command passed or not applicable, and the project's own checks pass. The figures below were recorded in [runs/signoff.csv](runs/signoff.csv).
 
 ## Targets
 
-Figures are from run 5 on commit `e4f10e0`, made by `make signoff` from a clean
-build. Runs are described in [runs/index.rst](runs/index.rst).
+Figures are from run 6 on commit `96d4744`, made by `make signoff`, which
+rebuilt the layout from the power grid on. Runs are described in [runs/index.rst](runs/index.rst).
 
 | target | required | measured | state |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns | +38.8 ps | met |
-| hold at SS, TT and FF, 8 ps uncertainty | met | +12.5 ps (FF) | met |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns | +29.0 ps | met |
+| hold at SS, TT and FF, 8 ps uncertainty | met | +13.1 ps (FF) | met |
 | AHB clock `hclk` | 4.0 ns | met in both modes | met |
 | scan shift | 10 ns on both clocks | +569 ps setup at SS | met |
 | west port budgets | 722 ps outside | met (sign-off port budgets and skew) | met |
 | east port budget | 500 ps outside | met | met |
 | AHB port budgets | 2.0 ns outside | met | met |
-| port registers within 30 ps of the mean clock arrival | 30 ps | 11.1 ps | met |
+| port registers within 30 ps of the mean clock arrival | 30 ps | 11.8 ps | met |
 | outline | 1.5:1 at 46% starting utilization | 206.55 x 137.70 um die, 200.07 x 133.38 um core, 46.1% | met, fixed at RTL freeze |
 | signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | met |
-| static IR drop | 3% per rail, 1.5 mW per SRAM | VDD 2.55%, VSS 2.63% | met (SRAM power is an estimate) |
-| SLVT share | at most 25% of cells | 10.97% | met |
+| static IR drop | 3% per rail, 1.5 mW per SRAM | VDD 2.66%, VSS 2.68% at SS | met (SRAM power is an estimate) |
+| SLVT share | at most 25% of cells | 10.43% | met |
 | sustained throughput | 0.75 symbols per cycle per unit | 0.75 (bench run `workload`) | met |
 | full scan and clock gating | required | 11,500 scan flops in 8 chains, 13 clock gates, scan shift simulation passes | met |
 | DRC and LVS | no class of error beyond a stock block's | 0 violations, LVS passes | met (SRAM is a black box) |
