@@ -47,3 +47,9 @@ Run 6 (commit 96d4744) rebuilt the layout from the power grid on with
 
 The setup loss of 10 ps is on the same add-compare-select path and comes from
 placement moving with the new grid.
+
+A fresh checkout of commit d8fbee5 was then built from nothing with
+``make signoff THREADS=6`` in 25 minutes. It ended
+``SIGNOFF PASS mlse: 29 passed``, with ``record`` holding its figures to
+``runs/signoff.csv``. The CI script passed in another fresh checkout of the
+same commit (11 steps, 7.6 minutes).

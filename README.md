@@ -14,7 +14,7 @@ north and south edges, survivor banks in the east corners and the output buffer
 in the middle of the east edge. It is `make picture` reduced to 700 pixels and
 16 colours.
 
-**Status:** signed off. `make signoff` gives SIGNOFF PASS in both modes (`func` and `shift`) with every check of the command passed or not applicable, and the project's own checks pass. The figures below were recorded in [runs/signoff.csv](runs/signoff.csv).
+**Status:** signed off. `make signoff` gives SIGNOFF PASS in both modes (`func` and `shift`) with every check of the command passed or not applicable, and the project's own checks pass. The figures below were recorded in [runs/signoff.csv](runs/signoff.csv), and a later `make signoff THREADS=6` from a fresh checkout of commit `d8fbee5` also ended SIGNOFF PASS, with the record check (29 checks) passed.
 
 ## Targets
 
