@@ -178,7 +178,12 @@ Registers
      - F2[i] at byte 0x30 + i
 
 Table bytes are little-endian within a word, so the word at 0x10 holds E[0] in
-bits [7:0] and E[3] in bits [31:24]. All registers reset to 0. Every access of
+bits [7:0] and E[3] in bits [31:24]. CTRL resets to 0. The table entries have no
+reset: they keep their values through an AHB reset, except that a table write
+cut by the reset can leave its bytes undefined, and they are undefined after
+power-up and scan. You must write every entry after power-up, scan or an AHB
+reset, before the next enable; otherwise only the decided symbols are
+undefined. Every access of
 8, 16 or 32 bits that is naturally aligned is allowed; a table write changes
 only the bytes that it addresses.
 
@@ -216,7 +221,7 @@ Requests that meet
    * - access whose address phase is sampled in the first or second cycle
        after ``hresetn`` rises, while the internal reset is still asserted
      - decoded at once against the reset state: a CTRL write is performed, a
-       read returns the reset value, a table write gets ERROR (busy is 1 in
+       read of CTRL returns 0, a table write gets ERROR (busy is 1 in
        reset); from the third cycle on, accesses behave as usual
    * - ``west_in_valid`` high in the first cycle after ``rst_n`` rises
      - not accepted; ``west_in_ready`` rises only after the tables have been
@@ -227,5 +232,6 @@ Requests that meet
        in flight is dropped; with enable still 1 a new stream starts after the
        reset
    * - ``hresetn`` asserted in mid-traffic
-     - CTRL and the tables read 0; the core drains the complete blocks as after
-       a disable; ``STATUS.idle`` becomes 1 only after that
+     - CTRL reads 0 and the tables keep their contents; the core drains the
+       complete blocks as after a disable; ``STATUS.idle`` becomes 1 only
+       after that

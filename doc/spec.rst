@@ -361,16 +361,31 @@ numbers, slots and tags) is cleared in the idle and copy states, so every
 enable starts a new stream with its own warm-up.
 
 The table bus crosses from hclk to clk. It is a qualified crossing: the
-entries are static while busy is 1, and the core samples them only in the copy
-state, which follows from the request synchronizer.
+entries change only through an OKAY table write, which is refused while busy is
+1, and the core samples them only in the copy state, which follows from the
+request synchronizer. Busy is 1 from the rise of the request until the
+synchronized acknowledge has fallen, so the entries are static in every cycle
+in which the core can sample them.
 
-An AHB reset clears the tables at once, while the core sees the request fall
-only through its synchronizer, up to three ``clk`` cycles later. If the AHB
-reset lands in the last cycles of a copy, the core can finish the copy with a
-mix of old and cleared entries and enter the run state. It leaves the run state
-within those three cycles, before a single block can be complete (a block needs
-128 samples, and at most 18 arrive), so no decision is ever made with the mixed
-tables, and the next enable copies all 48 entries again.
+The table entries have no reset. An AHB reset drops the request at the second
+``hclk`` edge after ``hresetn`` is sampled low, when the internal reset first
+acts. The core sees it fall only through its synchronizer, up to three ``clk``
+cycles later, and can still be copying meanwhile. Because the reset leaves the
+entries as they are and holds busy at 1 (the drop state) until the core has
+dropped its acknowledge, such a copy reads the same entries as one without the
+reset. The core either abandons the copy or finishes it and leaves the run
+state within those three cycles, before a block can be complete (a block needs
+128 samples, and at most 18 arrive), so no decision comes from that stream.
+The next enable copies all 48 entries again.
+
+The entries are undefined after power-up and after a scan shift. An AHB reset
+can also cut a sequence of table writes, and a write whose data phase ends at
+the first edge of the internal reset is still performed with whatever
+``ahb_hwdata`` holds, which is undefined if the master is reset too. Every entry
+must therefore be written after power-up, after scan and after every AHB reset,
+before the next enable. Without that, the handshake, ``STATUS``,
+``west_in_ready`` and both decision valids behave as usual, and only the
+decided symbols are undefined.
 
 Clocks
 ------
@@ -397,9 +412,11 @@ Resets
 Each reset is synchronized into its own domain by ``mlse_reset_sync``: two
 non-scan flops without asynchronous clear, which synchronize both the
 assertion and the release. Every other flop with a reset uses a synchronous
-reset from the synchronizer's output. Control state is reset; pure datapath
-registers are not, because nothing reads them before they are written.
-``scan_en`` holds both internal resets inactive.
+reset from the synchronizer's output. Control state is reset. Pure datapath
+registers are not, because nothing reads them before they are written, and
+neither are the table entries, which must stay as they are while the core can
+still copy them (see Enable handshake). ``scan_en`` holds both internal resets
+inactive.
 
 The internal reset is asserted in the second cycle after the reset port is
 sampled low and released in the second cycle after it is sampled high.
@@ -422,9 +439,9 @@ flop, so these outputs change only after a rising edge of ``clk``.
        the reset ends, the core copies the tables again and starts a new stream.
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - clears ``CTRL.enable`` and every table entry and sets busy. The core sees
-       the request fall, drains as after a disable and drops its acknowledge,
-       and only then does busy clear.
+     - clears ``CTRL.enable`` and sets busy, and leaves the table entries as
+       they are. The core sees the request fall, drains as after a disable and
+       drops its acknowledge, and only then does busy clear.
 
 The minimum length is the two synchronizer stages plus two cycles of internal
 reset. The acknowledge synchronizer in the hclk domain is not reset, so it
@@ -436,7 +453,7 @@ reset sets, so it is 1 from the third ``hclk`` edge at which ``hresetn`` is
 low. The internal reset ends two edges after ``hresetn`` is sampled high. A
 transfer whose address phase is sampled in that window is decoded at once
 against the reset state of the registers, like any other transfer: a CTRL
-write is performed, a read returns the reset values, and a table write is
+write is performed, a read of CTRL returns 0, and a table write is
 refused with ERROR because busy is 1 in reset. No access is lost. The
 address-phase flops are not reset; in reset they sample every cycle, so the
 idle master clears them.
@@ -454,8 +471,9 @@ internal resets inactive.
 
 Clock gates are ICGx1 cells behind ``mlse_clock_gate``: one per decoder unit
 for its datapath while it is idle, one per unit for its local tables, and one
-for the register block's tables. Every clock-gate enable includes the internal
-reset, so a synchronous reset reaches every gated register.
+for the register block's tables. Every clock-gate enable but the table gate's
+includes the internal reset, so a synchronous reset reaches every gated
+register. The register block's table entries have no reset.
 
 Timing budget
 -------------

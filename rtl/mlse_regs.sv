@@ -37,12 +37,8 @@ module mlse_regs
   logic       access_valid;
   logic [7:0] access_addr;
   logic       access_write;
-  logic [2:0] access_size;
+  logic [1:0] access_size;
 
-  logic       phase_valid;
-  logic [7:0] phase_addr;
-  logic       phase_write;
-  logic [2:0] phase_size;
   logic       phase_error;
 
   logic       ready_q;
@@ -87,18 +83,13 @@ module mlse_regs
       access_valid <= ahb_hsel && ahb_htrans[1] && ahb_hready;
       access_addr <= ahb_haddr;
       access_write <= ahb_hwrite;
-      access_size <= ahb_hsize;
+      access_size <= ahb_hsize[1:0];
     end
   end
 
-  // Select the transfer decoded at this edge
-  assign phase_valid = ahb_hready ? ahb_hsel && ahb_htrans[1] : access_valid;
-  assign phase_addr = ahb_hready ? ahb_haddr : access_addr;
-  assign phase_write = ahb_hready ? ahb_hwrite : access_write;
-  assign phase_size = ahb_hready ? ahb_hsize : access_size;
-
-  // Judge table writes against busy as it stands in their data phase, which reset holds at 1
-  assign phase_error = phase_valid && access_error(phase_addr, phase_size, phase_write, busy_next || hrst);
+  // Judge the transfer sampled at this edge, which is read only where HREADY is 1, and table writes against busy as
+  // it stands in their data phase, which reset holds at 1
+  assign phase_error = ahb_hsel && ahb_htrans[1] && access_error(ahb_haddr, ahb_hsize, ahb_hwrite, busy_next || hrst);
 
   // Drive the response
   // A transfer sampled in the last cycles of the internal reset, once the master has left its own reset, is
@@ -125,7 +116,7 @@ module mlse_regs
 
   // Select byte lanes
   always_comb begin
-    case (access_size[1:0])
+    case (access_size)
       2'd0: lane_enable = 4'b0001 << access_addr[1:0];
       2'd1: lane_enable = access_addr[1] ? 4'b1100 : 4'b0011;
       default: lane_enable = 4'b1111;
@@ -207,23 +198,21 @@ module mlse_regs
     assign entry_write[i] = table_write && access_addr[5:2] == TABLE_FIRST_WORD + 4'(i / 4) && lane_enable[i % 4];
   end
 
-  // Gate the table clock, open in reset so that the entries clear
+  // Gate the table clock
   mlse_clock_gate u_table_gate (
     .clk       (hclk),
-    .enable    (table_write || hrst),
+    .enable    (table_write),
     .scan_en   (scan_en),
     .gated_clk (table_clk)
   );
 
   // Store the tables
+  // The entries have no reset. The core can still be copying them when an AHB reset comes, and they must not change
+  // until it has seen the request fall and dropped its acknowledge.
   always_ff @(posedge table_clk) begin
-    if (hrst) begin
-      tables <= '0;
-    end else begin
-      for (int i = 0; i < TABLE_ENTRIES; i++) begin
-        if (entry_write[i]) begin
-          tables[8*i +: 8] <= ahb_hwdata[8*(i % 4) +: 8];
-        end
+    for (int i = 0; i < TABLE_ENTRIES; i++) begin
+      if (entry_write[i]) begin
+        tables[8*i +: 8] <= ahb_hwdata[8*(i % 4) +: 8];
       end
     end
   end

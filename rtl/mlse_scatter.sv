@@ -27,6 +27,26 @@ module mlse_scatter
   localparam logic [5:0] TAG_STEP = 6'(NUM_UNITS);
   localparam logic [5:0] TAG_LIMIT = 6'(OB_SLOTS);
 
+  // Count the low zero bits of a step
+  function automatic int low_zeros(input int value);
+    int count;
+    count = 0;
+    while (count < 6 && value % (2 ** (count + 1)) == 0) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  // A unit's block word and tag advance by steps whose low bits are zero, so those bits keep their start value and
+  // are not stored.
+  localparam int WORD_FIXED = low_zeros(BLOCK_STRIDE_WORDS * NUM_UNITS);
+  localparam int TAG_FIXED = low_zeros(NUM_UNITS) < low_zeros(OB_SLOTS) ? low_zeros(NUM_UNITS) : low_zeros(OB_SLOTS);
+  localparam int WORD_HIGH = 10 - WORD_FIXED;
+  localparam int TAG_HIGH = 6 - TAG_FIXED;
+  localparam logic [WORD_HIGH-1:0] UNIT_STEP_HIGH = WORD_HIGH'(UNIT_STEP >> WORD_FIXED);
+  localparam logic [TAG_HIGH-1:0] TAG_STEP_HIGH = TAG_HIGH'(TAG_STEP >> TAG_FIXED);
+  localparam logic [TAG_HIGH-1:0] TAG_LIMIT_HIGH = TAG_HIGH'(TAG_LIMIT >> TAG_FIXED);
+
   // Words that can still arrive once room runs out: the beat being packed, the three beats that
   // the registered ready can still admit and the carried samples make 30 samples, so three
   // words. The margin is exact, and an assertion below checks it.
@@ -68,18 +88,21 @@ module mlse_scatter
   units_t                       critical_unit;
   logic [NUM_UNITS-1:0][9:0]    next_word_q;
   logic [NUM_UNITS-1:0][BANKS-1:0] next_bank_q;
-  logic [NUM_UNITS-1:0][9:0]    block_word_q;
+  logic [NUM_UNITS-1:0][WORD_HIGH-1:0] block_word_high_q;
+  logic [NUM_UNITS-1:0][9:0]    block_word;
   logic [NUM_UNITS-1:0][3:0]    word_index_q;
-  logic [NUM_UNITS-1:0][5:0]    block_tag_q;
+  logic [NUM_UNITS-1:0][TAG_HIGH-1:0] block_tag_high_q;
+  logic [NUM_UNITS-1:0][5:0]    block_tag;
   logic [NUM_UNITS-1:0]         complete;
   units_t                       candidate;
   units_t                       critical;
   units_t                       normal;
-  units_t                       critical_mask_q;
-  units_t                       normal_mask_q;
+  logic [NUM_UNITS-1:1]         critical_mask_q;
+  logic [NUM_UNITS-1:1]         normal_mask_q;
   units_t                       critical_grant;
   units_t                       normal_grant;
   units_t                       grant;
+  units_t                       above_grant;
   logic                         read_any;
   logic [9:0]                   read_word;
   logic                         read_first;
@@ -124,7 +147,8 @@ module mlse_scatter
     return bits & (~bits + units_t'(1));
   endfunction
 
-  // Round-robin pick above the last grant, else from the bottom
+  // Round-robin pick above the last grant, else from the bottom. Unit 0 is never above a grant, so the masks
+  // hold units 1 and up.
   function automatic units_t pick(input units_t bits, input units_t above);
     if ((bits & above) != '0) begin
       return lowest(bits & above);
@@ -266,7 +290,7 @@ module mlse_scatter
   always_comb begin
     for (int u = 0; u < NUM_UNITS; u++) begin
       logic [9:0] ahead;
-      ahead = written_word - block_word_q[u];
+      ahead = written_word - block_word[u];
       complete[u] = ahead >= 10'd16 && ahead < 10'd768;
     end
   end
@@ -312,19 +336,20 @@ module mlse_scatter
   assign candidate = request_q & ~outstanding_q & eligible_q;
   assign critical = candidate & critical_unit;
   assign normal = candidate & ~critical_unit;
-  assign critical_grant = pick(critical, critical_mask_q);
-  assign normal_grant = pick(normal, normal_mask_q);
+  assign critical_grant = pick(critical, {critical_mask_q, 1'b0});
+  assign normal_grant = pick(normal, {normal_mask_q, 1'b0});
   assign grant = (critical != '0) ? critical_grant : normal_grant;
   assign read_any = candidate != '0;
+  assign above_grant = ~((grant << 1) - units_t'(1));
 
   always_ff @(posedge clk) begin
     if (clear_q) begin
       critical_mask_q <= '0;
       normal_mask_q <= '0;
     end else if (critical != '0) begin
-      critical_mask_q <= ~((grant << 1) - units_t'(1));
+      critical_mask_q <= above_grant[NUM_UNITS-1:1];
     end else if (normal != '0) begin
-      normal_mask_q <= ~((grant << 1) - units_t'(1));
+      normal_mask_q <= above_grant[NUM_UNITS-1:1];
     end
   end
 
@@ -337,7 +362,7 @@ module mlse_scatter
       if (grant[u]) begin
         read_word = read_word | next_word_q[u];
         read_first = read_first | (word_index_q[u] == 4'd0);
-        read_tag = read_tag | block_tag_q[u];
+        read_tag = read_tag | block_tag[u];
       end
     end
   end
@@ -350,15 +375,23 @@ module mlse_scatter
     end
   end
 
+  // Rebuild each unit's block word and tag from their stored high bits
+  always_comb begin
+    for (int u = 0; u < NUM_UNITS; u++) begin
+      block_word[u] = (10'(block_word_high_q[u]) << WORD_FIXED) | 10'((BLOCK_STRIDE_WORDS * u) % (2 ** WORD_FIXED));
+      block_tag[u] = (6'(block_tag_high_q[u]) << TAG_FIXED) | 6'(u % (2 ** TAG_FIXED));
+    end
+  end
+
   // Advance the granted unit through its block, then to its next block
   always_ff @(posedge clk) begin
     if (clear_q) begin
       for (int u = 0; u < NUM_UNITS; u++) begin
         next_word_q[u] <= 10'(BLOCK_STRIDE_WORDS * u);
         next_bank_q[u] <= 4'b0001;
-        block_word_q[u] <= 10'(BLOCK_STRIDE_WORDS * u);
+        block_word_high_q[u] <= WORD_HIGH'((BLOCK_STRIDE_WORDS * u) >> WORD_FIXED);
         word_index_q[u] <= '0;
-        block_tag_q[u] <= 6'(u);
+        block_tag_high_q[u] <= TAG_HIGH'(u >> TAG_FIXED);
       end
     end else begin
       for (int u = 0; u < NUM_UNITS; u++) begin
@@ -366,12 +399,12 @@ module mlse_scatter
           word_index_q[u] <= word_index_q[u] + 4'd1;
           next_bank_q[u] <= {next_bank_q[u][BANKS-2:0], next_bank_q[u][BANKS-1]};
           if (word_index_q[u] == LAST_WORD[3:0]) begin
-            next_word_q[u] <= block_word_q[u] + UNIT_STEP;
-            block_word_q[u] <= block_word_q[u] + UNIT_STEP;
-            if (block_tag_q[u] + TAG_STEP >= TAG_LIMIT) begin
-              block_tag_q[u] <= block_tag_q[u] + TAG_STEP - TAG_LIMIT;
+            next_word_q[u] <= block_word[u] + UNIT_STEP;
+            block_word_high_q[u] <= block_word_high_q[u] + UNIT_STEP_HIGH;
+            if (block_tag_high_q[u] + TAG_STEP_HIGH >= TAG_LIMIT_HIGH) begin
+              block_tag_high_q[u] <= block_tag_high_q[u] + TAG_STEP_HIGH - TAG_LIMIT_HIGH;
             end else begin
-              block_tag_q[u] <= block_tag_q[u] + TAG_STEP;
+              block_tag_high_q[u] <= block_tag_high_q[u] + TAG_STEP_HIGH;
             end
           end else begin
             next_word_q[u] <= next_word_q[u] + 10'd1;

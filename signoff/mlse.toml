@@ -72,7 +72,7 @@ reason = "the core acknowledge enters the AHB clock through a two-flop synchroni
 scheme = "qualified"
 from = ["u_regs.tables"]
 to = ["u_control.table_value"]
-reason = "the tables cannot be written while the request is up, and the core samples them only in its copy state, which follows from the request synchronizer"
+reason = "the entries change only by an OKAY table write, which is refused while busy; busy is 1 from the request's rise until the synchronized acknowledge has fallen, an AHB reset holds it at 1 and leaves the entries as they are, and the core samples them only in its copy state, which follows from the request synchronizer"
 
 [[crossing]]
 scheme = "reset"
