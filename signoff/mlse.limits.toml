@@ -77,3 +77,8 @@ macro_mw.fakeram7_128x64 = 1.5
 [[goal]]
 figure = "bench_symbols_per_cycle_per_unit"
 min = 0.75
+
+# Outline fixed at RTL freeze: 206.55 x 137.70 um die, 1.5:1 at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 28442
