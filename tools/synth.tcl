@@ -19,9 +19,14 @@ set_dont_use {
 set_tie_cells -per_port
 
 # Keep registers by name and polarity
-# Equivalence and the RTL check pair registers by name, so constant and equal registers stay too.
-set_register_policy keep
-set_keep_registers
+# Equivalence and the RTL check pair registers by name, so constant and equal registers stay too. The register audit
+# builds once more under the free policy, which removes them, so that the record names them.
+if {[info exists env(REGISTER_AUDIT)]} {
+  set_register_policy free
+} else {
+  set_register_policy keep
+  set_keep_registers
+}
 set_design_rules -same_polarity
 
 # Read the design and its constraints
@@ -36,6 +41,7 @@ synthesize -stages $out/stages
 # Write the netlist and reports
 write_netlist $out/mlse.v
 write_register_record $out/registers.tsv
+write_register_record -stored $out/registers_stored.tsv
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_estimate -path_count 4 > $out/estimate.txt

@@ -87,6 +87,24 @@ equiv: $(EQ_FROM) $(SYNTH_NETLIST) $(CHECK_LIB_FILES)
 	  -e "s|@LIBS@|$${libs%, }|" tools/eqcheck/job.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml
 
+# Register audit
+# A second synthesis under the free policy removes constant registers and joins equal ones, and its record names
+# them. The reorder's west and east pipelines are equal by design, one for each port edge. The hand-written bad
+# record must fail the count.
+AUDIT_DIR := $(BUILD_DIR)/register_audit
+REGISTER_TWINS := u_reorder.middle_* u_reorder.east_stage_* u_reorder.west_port_* u_reorder.east_port_*
+
+registers: $(RTL_FILES) tools/synth.tcl tools/count_registers tests/cases/registers_bad.tsv
+	rm -rf $(AUDIT_DIR)
+	mkdir -p $(AUDIT_DIR) $(LOG_DIR)
+	REGISTER_AUDIT=1 SYNTH_DIR=$(AUDIT_DIR) SYNTH_LIBS="$(LIB_FILES)" RTL_FILES="$(RTL_FILES)" \
+	  SDC_FILE=constraints/func.sdc gatesyn tools/synth.tcl > $(LOG_DIR)/register_audit.log 2>&1
+	tools/count_registers $(AUDIT_DIR)/registers_stored.tsv $(addprefix --twin ,$(REGISTER_TWINS)) \
+	  | tee $(AUDIT_DIR)/count.txt
+	if tools/count_registers tests/cases/registers_bad.tsv > $(AUDIT_DIR)/bad_case.txt; then \
+	  echo "registers: the bad record passed"; exit 1; fi
+	echo "registers: the bad record failed as it must"
+
 # Reference model on its case files
 MODEL_DIR := $(BUILD_DIR)/model
 MODEL_CASES := $(sort $(wildcard tests/cases/model_*.txt))
