@@ -90,7 +90,7 @@ $(STAMP_DIR)/route.sha: $(CTS_DB)
 $(STAMP_DIR)/finish.sha: $(ROUTE_DB)
 $(STAMP_DIR)/views.sha: $(FINAL_DB)
 
-.PHONY: all synth floorplan pdn place cts route finish views picture signoff sim lint equiv early check check-cases model-cases xcheck scan scan-cases \
+.PHONY: all synth floorplan pdn place cts route finish views picture signoff sim lint equiv early check check-cases model-cases xcheck scan scan-cases registers \
   function ci ci-steps tools-check FORCE
 FORCE:
 
@@ -122,7 +122,7 @@ $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DEF) flow/image.tcl
 signoff: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) views picture
 	$(MAKE) scan SCAN_DEF=$(FINAL_DEF) SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) xcheck model-cases
+	$(MAKE) xcheck model-cases registers
 	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF)
 	scripts/slvt_share $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
@@ -146,7 +146,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function
 
 # Continuous integration
-CI_STEPS := tools-check function model-cases xcheck scan-cases place check check-cases scan equiv early
+CI_STEPS := tools-check function model-cases xcheck registers scan-cases place check check-cases scan equiv early
 
 ci-steps:
 	@echo $(CI_STEPS)
