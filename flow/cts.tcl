@@ -115,11 +115,13 @@ read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# Repair slew and load, setup, then hold with 15 ps in hand
-# The SRAM inputs need 50 ps of hold each, and the channels in front of their pin edges hold the buffers for it.
+# Repair slew and load, setup with 30 ps in hand, then hold with 20 ps in hand
+# Without a margin the setup repair stops at zero slack on the add-compare-select loop. Sign-off's extraction reads
+# the worst hold ends about 5 ps below the router's estimate. The SRAM inputs need 50 ps of hold each, and the
+# channels in front of their pin edges hold the buffers for it.
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_timing -setup -setup_margin 30
+repair_timing -hold -hold_margin 20
 
 # Legalize and connect the new cells
 detailed_placement

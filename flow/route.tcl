@@ -19,8 +19,8 @@ estimate_parasitics -global_routing
 report_stage_timing $build/reports/route_global_timing.rpt
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_timing -setup -setup_margin 30
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement
 global_connect
