@@ -49,6 +49,11 @@ module mlse_tb;
   // Table copy length in core cycles
   localparam int COPY_CYCLES = 48;
 
+  // Decision latency bounds in core cycles, from the edge that accepts the beat completing a block to the edges
+  // that launch the block's first and last decision beats
+  localparam int LATENCY_BOUND_CYCLES = 1108;
+  localparam int LATENCY_FIRST_BOUND_CYCLES = 1093;
+
   // Ports
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -207,6 +212,21 @@ module mlse_tb;
     end
   end
 
+  // Note where the request falls, at the third hclk edge at which hresetn is low
+  int ahb_low_edges = 0;
+  realtime request_drop_time = 0.0;
+
+  always @(posedge hclk) begin
+    if (hresetn === 1'b0) begin
+      ahb_low_edges++;
+      if (ahb_low_edges == 3) begin
+        request_drop_time = $realtime;
+      end
+    end else begin
+      ahb_low_edges = 0;
+    end
+  end
+
   function automatic bit core_in_reset();
     return core_sync_second !== 1'b1;
   endfunction
@@ -218,6 +238,7 @@ module mlse_tb;
   // Register shadow and stream bookkeeping
 
   byte shadow_table [48];
+  bit shadow_written [48];
   byte copied_table [48];
   bit shadow_enable = 1'b0;
   bit core_known_idle = 1'b0;
@@ -243,6 +264,13 @@ module mlse_tb;
   int expected_stream [$];
   int expected_block [$];
   int expected_beat [$];
+  longint expected_done_cycle [$];
+
+  // Decision latency of every block
+  int latency_blocks = 0;
+  longint latency_max = 0;
+  longint latency_first_max = 0;
+  longint last_beat_cycle = 0;
 
   // Totals
   longint cycle = 0;
@@ -255,6 +283,10 @@ module mlse_tb;
   longint ready_high_cycles = 0;
   longint throttled_cycles = 0;
   int total_stalled = 0;
+
+  // Set while a stream cut by a reset in its table copy is open; none of its blocks may complete
+  bit cut_stream_guard = 1'b0;
+  int swept_points = 0;
 
   // The core copies the tables after an enable, and again after a core reset
   function automatic void snapshot_tables();
@@ -286,6 +318,7 @@ module mlse_tb;
     expected_stream.delete();
     expected_block.delete();
     expected_beat.delete();
+    expected_done_cycle.delete();
     stream_samples.delete();
     stream_open = 1'b0;
     stream_armed = 1'b1;
@@ -308,7 +341,9 @@ module mlse_tb;
     stream_block_cycle.delete();
     tables_from_copy(stream_e, stream_f1, stream_f2);
     stream_open = 1'b1;
-    stream_armed = 1'b0;
+
+    // A stream whose first beat comes after a disable or an AHB reset is already closing
+    stream_armed = !shadow_enable;
     stream_gap_seen = 1'b0;
     progress($sformatf("stream %0d starts at cycle %0d", stream_number, cycle));
   endtask
@@ -329,6 +364,7 @@ module mlse_tb;
       expected_stream.push_back(stream_number);
       expected_block.push_back(block);
       expected_beat.push_back(j);
+      expected_done_cycle.push_back(cycle);
     end
   endfunction
 
@@ -341,6 +377,10 @@ module mlse_tb;
     end
     total_beats_in++;
     while (stream_blocks_queued < complete_blocks(stream_samples.size())) begin
+      if (cut_stream_guard) begin
+        fail($sformatf("block %0d of stream %0d is complete, but a reset cut the stream in its table copy",
+                       stream_blocks_queued, stream_number));
+      end
       queue_block(stream_blocks_queued);
       stream_blocks_queued++;
     end
@@ -351,6 +391,10 @@ module mlse_tb;
     int origin_stream;
     int origin_block;
     int origin_beat;
+    longint latency;
+    if (cut_stream_guard) begin
+      fail($sformatf("decision beat %03h while a stream cut by a reset in its table copy is open", data));
+    end
     if (expected_beats.size() == 0) begin
       fail($sformatf("decision beat %03h with no complete block pending (stream %0d, %0d samples accepted)",
                      data, stream_number, stream_samples.size()));
@@ -362,6 +406,35 @@ module mlse_tb;
     if (data !== expected) begin
       fail($sformatf("stream %0d block %0d beat %0d: got %03h, model %03h",
                      origin_stream, origin_block, origin_beat, data, expected));
+    end
+
+    // Check that the beats of a block come in consecutive cycles
+    if (origin_beat != 0 && last_beat_cycle != cycle - 1) begin
+      fail($sformatf("stream %0d block %0d beat %0d came %0d cycles after the beat before it",
+                     origin_stream, origin_block, origin_beat, cycle - last_beat_cycle));
+    end
+    last_beat_cycle = cycle;
+
+    // Count edges from the one that took the block's last sample to the one that launched this beat
+    latency = cycle - 1 - expected_done_cycle.pop_front();
+    if (origin_beat == 0) begin
+      if (latency > latency_first_max) begin
+        latency_first_max = latency;
+      end
+      if (latency > LATENCY_FIRST_BOUND_CYCLES) begin
+        fail($sformatf("stream %0d block %0d: first decision beat %0d cycles after its last sample, bound %0d",
+                       origin_stream, origin_block, latency, LATENCY_FIRST_BOUND_CYCLES));
+      end
+    end
+    if (origin_beat == 15) begin
+      latency_blocks++;
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+      if (latency > LATENCY_BOUND_CYCLES) begin
+        fail($sformatf("stream %0d block %0d: last decision beat %0d cycles after its last sample, bound %0d",
+                       origin_stream, origin_block, latency, LATENCY_BOUND_CYCLES));
+      end
     end
     total_beats_out++;
     if (origin_stream == stream_number) begin
@@ -630,6 +703,7 @@ module mlse_tb;
   logic other_ready = 1'b1;
   int ahb_next_id = 0;
   bit ahb_done [int];
+  int ahb_last_done = -1;
   bit ahb_result [int];
   logic [31:0] ahb_read_data [int];
 
@@ -682,6 +756,7 @@ module mlse_tb;
         ahb_result[ahb_data.id] = ahb_hresp;
         ahb_read_data[ahb_data.id] = ahb_hrdata;
         ahb_done[ahb_data.id] = 1'b1;
+        ahb_last_done = ahb_data.id;
         ahb_data_valid = 1'b0;
       end else if (ahb_data_stalled && ahb_hresp === 1'b0 && ahb_data_waits == 0) begin
         ahb_stall_waits++;
@@ -870,7 +945,7 @@ module mlse_tb;
   endfunction
 
   // Apply a completed OKAY write to the shadow
-  function automatic void shadow_write(logic [7:0] addr, int size, logic [31:0] value);
+  task automatic shadow_write(logic [7:0] addr, int size, logic [31:0] value);
     int byte_addr;
     bit new_enable;
     for (int i = 0; i < size_bytes(size); i++) begin
@@ -881,6 +956,11 @@ module mlse_tb;
           arm_stream_end();
         end
         if (!shadow_enable && new_enable) begin
+          for (int entry = 0; entry < 48; entry++) begin
+            if (!shadow_written[entry]) begin
+              fail($sformatf("enable written before table byte %02h was written", entry + 16));
+            end
+          end
           snapshot_tables();
           stream_floor = stream_number;
           if (core_known_idle) begin
@@ -893,9 +973,10 @@ module mlse_tb;
         shadow_enable = new_enable;
       end else if (byte_addr >= 16 && byte_addr < 64) begin
         shadow_table[byte_addr - 16] = byte'(value[8*i +: 8]);
+        shadow_written[byte_addr - 16] = 1'b1;
       end
     end
-  endfunction
+  endtask
 
   // Compare an OKAY read with the shadow; STATUS is checked by its rules
   task automatic check_read(logic [7:0] addr, int size, logic [31:0] value);
@@ -911,6 +992,8 @@ module mlse_tb;
         want = 8'h00;
       end else if (byte_addr < 8) begin
         continue;
+      end else if (!shadow_written[byte_addr - 16]) begin
+        fail($sformatf("table byte %02h read before it was written", byte_addr));
       end else begin
         want = shadow_table[byte_addr - 16];
       end
@@ -1109,9 +1192,16 @@ module mlse_tb;
     end
   endtask
 
-  task automatic program_tables(int style, bit mixed_sizes);
+  task automatic program_tables(int style, bit mixed_sizes, bit renew = 1'b0);
     byte entries [48];
     make_tables(style, entries);
+    if (renew) begin
+      for (int i = 0; i < 48; i++) begin
+        if (entries[i] == shadow_table[i]) begin
+          entries[i] = entries[i] ^ 8'h5A;
+        end
+      end
+    end
     write_tables(entries, mixed_sizes);
     check_tables(mixed_sizes);
     for (int i = 0; i < 48; i++) begin
@@ -1200,6 +1290,10 @@ module mlse_tb;
   task automatic assert_core_reset(int cycles = 4);
     core_random_phase();
     rst_n = 1'b0;
+    release_core_reset(cycles);
+  endtask
+
+  task automatic release_core_reset(int cycles);
     repeat (cycles) @(posedge clk);
     #(0.02 + (period_ns - 0.04) * real'(random32() % 1000) / 1000.0);
     rst_n = 1'b1;
@@ -1221,9 +1315,6 @@ module mlse_tb;
     shadow_enable = 1'b0;
     core_known_idle = 1'b0;
     arm_stream_end();
-    for (int i = 0; i < 48; i++) begin
-      shadow_table[i] = 8'sd0;
-    end
   endtask
 
   // Deassert just after an hclk edge, as a flop would
@@ -1278,7 +1369,7 @@ module mlse_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
     for (int i = 0; i < 48; i++) begin
-      shadow_table[i] = 8'sd0;
+      shadow_written[i] = 1'b0;
     end
     repeat (6) @(posedge hclk);
     #0.05;
@@ -1500,7 +1591,7 @@ module mlse_tb;
       fail("no complete block in flight at the AHB reset, the drain is not exercised");
     end
 
-    // First cycle after hresetn rises, then registers read 0
+    // Read CTRL in the first cycle after hresetn rises, then check that the tables kept their values
     id = queue_transfer(1'b0, CTRL, 2, '0);
     wait_transfer(id);
     finish_read(id, CTRL, 2, value, OKAY);
@@ -1540,7 +1631,7 @@ module mlse_tb;
     finish_stream();
     program_tables(STYLE_RANDOM, 1'b0);
     enable_core();
-    wait_hclk(random_range(0, 2));
+    wait_hclk(random_range(0, 14));
     progress("AHB reset during the table copy");
     assert_ahb_reset();
     wait_idle(2000);
@@ -1563,6 +1654,128 @@ module mlse_tb;
     if (expected_beats.size() != 0) begin
       fail("complete blocks lost in a drain cut by an AHB reset");
     end
+
+    // Every hclk cycle of the table copy
+    copy_sweep(1'b0);
+  endtask
+
+  // Step off the rising edges of both clocks, where the bench's synchronizer models could sample differently
+  task automatic step_clear_of_edges();
+    real offset;
+    offset = $realtime - hclk_phase_ns;
+    offset = offset - hclk_period_ns * $floor(offset / hclk_period_ns);
+    while (offset < 0.02 || offset > hclk_period_ns - 0.02 || $realtime - last_clk_rise < 0.02
+           || last_clk_rise + period_ns - $realtime < 0.02) begin
+      #0.05;
+      offset = $realtime - hclk_phase_ns;
+      offset = offset - hclk_period_ns * $floor(offset / hclk_period_ns);
+    end
+  endtask
+
+  // Enable, then hresetn of minimum length from hclk cycle `point` after the edge that completes the enable
+  // write (cycle -1 ends at that edge), with rst_n of minimum length from the same instant when asked.
+  // A request that drops more than two cycles before west_in_ready rose in the unreset stream drops in the copy,
+  // because the synchronizer phase moves that rise by less than one cycle.
+  task automatic copy_sweep_point(bit both, int point, real ready_cycles, output int samples);
+    int id;
+    int beats_before;
+    realtime write_edge;
+    real drop_cycles;
+    logic [31:0] value;
+
+    beats_before = total_beats_in;
+    id = queue_transfer(1'b1, CTRL, 2, 32'h1);
+    wait (ahb_last_done == id);
+    write_edge = $realtime + hclk_period_ns / 2.0;
+    finish_write(id, CTRL, 2, 32'h1, OKAY);
+    cut_stream_guard = 1'b1;
+
+    // Place the reset in its hclk cycle, leaving room for the step off a clk edge
+    if (point < 0) begin
+      #(0.05 + (hclk_period_ns / 2.0 - 0.3) * real'(random32() % 1000) / 1000.0);
+    end else begin
+      repeat (point + 1) @(posedge hclk);
+      #(0.05 + (hclk_period_ns - 0.3) * real'(random32() % 1000) / 1000.0);
+    end
+    step_clear_of_edges();
+    assert_ahb_reset_begin(1'b1);
+    if (both) begin
+      rst_n = 1'b0;
+    end
+    fork
+      assert_ahb_reset_end();
+      if (both) begin
+        release_core_reset(4);
+      end
+    join
+    wait_core_reset_over();
+    if (request_drop_time <= write_edge) begin
+      fail("the AHB reset of the sweep never acted");
+    end
+
+    // Check that CTRL reads 0 and that the core goes idle with nothing of the cut stream out
+    ahb_read(CTRL, 2, value);
+    wait_idle(2000);
+    wait_cycles(20);
+    samples = 6 * (total_beats_in - beats_before);
+    drop_cycles = (request_drop_time - write_edge) / period_ns;
+    if (drop_cycles < ready_cycles - 2.0 && samples > 18) begin
+      fail($sformatf("%0d samples taken after a reset that dropped the request in the copy (%0.1f cycles in)",
+                     samples, drop_cycles));
+    end
+    cut_stream_guard = 1'b0;
+    progress($sformatf("%s reset in hclk cycle %0d: request dropped %0.1f clk cycles after the enable, %0d samples",
+                       both ? "both" : "AHB", point, drop_cycles, samples));
+
+    // Check the kept entries, then run a full stream on new ones
+    check_tables(1'b0);
+    program_tables(STYLE_RANDOM, 1'b0, 1'b1);
+    enable_core();
+    wait_blocks(UNITS);
+    finish_stream();
+    swept_points++;
+  endtask
+
+  // Sweep the reset over every hclk cycle from the enable write to the one after west_in_ready rises
+  task automatic copy_sweep(bit both);
+    int id;
+    int last;
+    int samples;
+    int most_samples;
+    int points_before;
+    realtime write_edge;
+    realtime ready_time;
+    real ready_cycles;
+
+    // Find the hclk cycle in which west_in_ready rises without a reset
+    program_tables(STYLE_RANDOM, 1'b0);
+    generator = GEN_UNIFORM;
+    source_mode = SOURCE_CONTINUOUS;
+    id = queue_transfer(1'b1, CTRL, 2, 32'h1);
+    wait (ahb_last_done == id);
+    write_edge = $realtime + hclk_period_ns / 2.0;
+    finish_write(id, CTRL, 2, 32'h1, OKAY);
+    while (west_in_ready !== 1'b1) begin
+      @(negedge clk);
+    end
+    ready_time = last_clk_rise;
+    ready_cycles = (ready_time - write_edge) / period_ns;
+    last = int'($floor((ready_time - write_edge) / hclk_period_ns));
+    progress($sformatf("west_in_ready rose %0.1f clk cycles after the enable write, in hclk cycle %0d",
+                       ready_cycles, last));
+    wait_blocks(UNITS);
+    finish_stream();
+
+    most_samples = 0;
+    points_before = swept_points;
+    for (int point = -1; point <= last + 1; point++) begin
+      copy_sweep_point(both, point, ready_cycles, samples);
+      if (samples > most_samples) begin
+        most_samples = samples;
+      end
+    end
+    progress($sformatf("swept %0d points with %s, hclk cycles -1 to %0d of the enable, at most %0d samples taken",
+                       swept_points - points_before, both ? "both resets" : "hresetn alone", last + 1, most_samples));
   endtask
 
   // One scenario of the reset sweep: enable or disable, a reset some cycles later, recovery
@@ -1618,7 +1831,7 @@ module mlse_tb;
     end
 
     // A reset in every cycle of the enable and disable handshakes
-    for (int delay = 0; delay < 8; delay++) begin
+    for (int delay = 0; delay < 16; delay++) begin
       kind = (delay + random_range(0, 2)) % 3;
       progress($sformatf("reset kind %0d, %0d hclk cycles after enable", kind, delay));
       reset_scenario(kind, 1'b0, delay);
@@ -1634,6 +1847,9 @@ module mlse_tb;
     reset_scenario(RESET_BOTH, 1'b0, 6);
     reset_scenario(RESET_BOTH, 1'b0, 60);
     reset_scenario(RESET_BOTH, 1'b1, 12);
+
+    // Both resets in every hclk cycle of the table copy
+    copy_sweep(1'b1);
 
     // Clean stream to finish
     program_tables(STYLE_DISTINCT, 1'b0);
@@ -1978,7 +2194,14 @@ module mlse_tb;
     progress($sformatf("%0d streams, %0d beats in, %0d blocks (%0d beats) checked", total_streams,
                        total_beats_in, total_blocks_out, total_beats_out));
     progress($sformatf("%0d AHB transfers, %0d of them taken during an AHB reset", total_ahb, total_stalled));
+    progress($sformatf("decision latency over %0d blocks: first beat at most %0d cycles, last beat at most %0d",
+                       latency_blocks, latency_first_max, latency_max));
+    if (latency_blocks == 0) begin
+      fail("no block came out, so the decision latency was not measured");
+    end
     $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE latency_max_cycles %0d", latency_max);
+    $display("FIGURE latency_first_max_cycles %0d", latency_first_max);
     if (!bench_failed) begin
       $display("BENCH PASS");
     end
