@@ -144,6 +144,15 @@ Upper address bits are decoded outside the block into ``ahb_hsel``.
 The decision ports have no ready. Decision data is undefined while its valid is
 0.
 
+The 16 decision beats of a block come in consecutive cycles. Their latency,
+counted from the west beat that carries the block's last sample, grows with the
+backlog in the input banks and is bounded for every input pattern that the west
+port allows. It is shortest when each block finds its unit free, and it
+approaches the bound only while the banks are full, as with ``west_in_valid``
+held high. An adaptation loop fed from ``west_dec_*`` can use the bound as the
+largest delay of its decisions. The Latency section of :doc:`spec` gives the
+bound and its derivation.
+
 Registers
 ---------
 

@@ -569,17 +569,132 @@ straps. The M9 straps are the block's supply pins.
 The lane feeds the block from its bump array over the M9 straps. Static IR
 drop is judged with that array modelled as one feed point per bump, on the
 nearest M9 strap of the bump's net: a 50 um grid per rail, VSS offset from VDD
-by 25 um in both directions, 12 points per rail. Each SRAM is counted at
-1.5 mW, and the drop is judged at the SS corner (0.63 V), where every target
-holds. The limit is 3% of the supply on each rail; the block is the only level
+by 25 um in both directions, 12 points per rail. Each SRAM is counted at its
+Liberty power plus the 1.5 mW that the limits add, and the drop is judged at the
+SS corner (0.63 V), where every target holds. The limit is 3% of the supply on each rail; the block is the only level
 of the hierarchy, so the whole limit is its own.
 
 Latency
 -------
 
-A decided symbol leaves the block at both decision ports in the same cycle.
-The delay from the input beat of a sample to its decision depends on the input
-rate and on which unit decodes its block; it is not fixed, and no port relies
-on it. The scatter makes a block available to its unit eight cycles after its
-last word is accepted, and a block takes 128 cycles in its unit. The latency
-of traceback and output has not been measured.
+A block leaves as 16 decision beats in consecutive cycles, each on both
+decision ports in the same cycle. Its latency is counted in ``clk`` cycles from
+the edge that accepts the west beat carrying the block's last sample (sample
+96k+127, in beat 16k+21 of the stream) to the edges that launch its first and
+its last decision beat. It grows with the backlog of the units and is bounded
+as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - decision beat
+     - bound
+     - at 1.111 ns
+   * - first
+     - 1093 cycles
+     - 1214.3 ns
+   * - last
+     - 1108 cycles
+     - 1231.0 ns
+
+The bound holds for every input pattern that the west port allows. Latencies
+near it need full input banks, which a source reaches when it delivers more
+than the 4.5 samples per cycle that the units decode, as it does with
+``west_in_valid`` held high. A stall of the source only lowers the backlog. A
+block whose unit is free and that has no earlier block waiting sends its first
+beat 170 cycles (188.9 ns) after the completing beat, plus the arbitration
+waits.
+
+Every bench run measures the latency of every block, prints the largest
+latency to a last beat as ``FIGURE latency_max_cycles`` and fails if a block
+exceeds the bound.
+
+Step 0 of block k comes once its unit has finished its earlier blocks and holds
+the first two words of block k. A free unit gets there 14 cycles after the
+completing beat, plus the waits for the bank and the read bus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - wait
+   * - capture the beat and pack the block's last word
+     - 1
+     -
+   * - write the word into IB3
+     - 1
+     - up to 6 while units read that bank, each at most once in 20 cycles
+   * - count the row and mark the block eligible
+     - 2
+     -
+   * - grant word 0 on the scatter bus
+     - 1
+     - read-bus wait
+   * - grant word 1, five cycles after word 0 at the earliest
+     - 5
+     - read-bus wait
+   * - load word 1 and start step 0
+     - 4
+     -
+
+A busy unit is limited by the input banks. The input stage offers ready only
+while the banks have room for every word still in flight, so when the
+completing beat of block k is accepted, every unit has fetched all its words up
+to word 7 of block k-42 (the 512 words of the banks hold 42 2/3 blocks). Block
+k-42 belongs to the unit of block k, which holds at most three words, so it has
+decoded five of those eight words and started block k-42 at least 49 cycles
+before the completing beat. It decodes blocks k-42 to k-6 back to back, seven
+blocks of 128 cycles, and starts block k at most 7 x 128 - 49 = 847 cycles
+after the completing beat. This takes the 128-cycle period of a busy unit from
+the Throughput section, which the workload run measures. The scatter's
+arbitration does not prove that period at a block boundary, where a unit that
+holds word 15 and word 0 of its next block is not yet served first, so this
+term rests on measurement; a slip of a few cycles at each of the seven
+boundaries would add to the bound. A unit that was last free i blocks before block k
+reaches it 14 + 32i cycles plus the waits after the completing beat, far below
+847.
+
+The stages from there to the ports are counted at their worst arbitration
+positions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - worst case
+   * - start of block k in its unit
+     - 847
+     - busy unit
+   * - 128 steps and the trellis pipeline, survivor word 15 written, job posted
+     - 135
+     - 133, and 2 while the other two units of the bank write first
+   * - traceback queue
+     - 67
+     - 1, and a job of 33 cycles from each other unit of the bank ahead
+   * - traceback of survivor words 15 to 2
+     - 33
+     - 14 reads, 12 cycles of unit writes into the bank (a word from each unit
+       every 8 cycles, up to 2 cycles late) and 7 cycles waiting for OB at the
+       ends of groups
+   * - last group written into OB
+     - 6
+     - 3, and two OB reads and a write of the other engine first
+   * - OB read into the beat window, output register, middle or east stage
+       and port flop
+     - 5
+     -
+   * - first decision beat
+     - 1093
+     -
+   * - last decision beat
+     - 1108
+     - 15 beats later
+
+The output stage sends blocks in stream order, so a block can also wait for the
+block before it. A block takes exactly 16 cycles at the ports, and its
+completing beat is accepted at least 16 cycles after that of the block before.
+If block k waits for block k-1, its first beat follows 16 cycles after that of
+block k-1, so its latency is at most the latency of block k-1. The bound
+therefore covers this wait without a stage of its own.
