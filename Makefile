@@ -91,6 +91,7 @@ $(STAMP_DIR)/finish.sha: $(ROUTE_DB)
 $(STAMP_DIR)/views.sha: $(FINAL_DB)
 
 .PHONY: all synth floorplan pdn place cts route finish views picture signoff sim lint equiv early check check-cases model-cases xcheck scan scan-cases registers \
+  views-check views-cases \
   function ci ci-steps tools-check FORCE
 FORCE:
 
@@ -121,11 +122,19 @@ $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DEF) flow/image.tcl
 # Full sign-off and the project's own checks on the final layout
 signoff: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) views picture
+	$(MAKE) views-check views-cases
 	$(MAKE) scan SCAN_DEF=$(FINAL_DEF) SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck model-cases registers
 	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF)
 	scripts/slvt_share $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+# Hand-off views read back and checked against each other, and the same check on broken copies, each of which must fail
+views-check: $(VIEWS_DIR)/stamp $(FINAL_DEF) $(FINAL_GDS)
+	scripts/check_views --views $(VIEWS_DIR) --def $(FINAL_DEF) --gds $(FINAL_GDS)
+
+views-cases: $(VIEWS_DIR)/stamp $(FINAL_DEF) $(FINAL_GDS)
+	python3 tests/cases/views_bad_inputs.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --gds $(FINAL_GDS)
 
 # Sign-off checks of the placed layout's constraints and taps
 early: $(PLACE_DEF)
