@@ -451,10 +451,14 @@ refills during an AHB reset of minimum length.
 off an ``hclk`` edge. ``ahb_hreadyout`` comes from a flop that the internal
 reset sets, so it is 1 from the third ``hclk`` edge at which ``hresetn`` is
 low. The internal reset ends two edges after ``hresetn`` is sampled high. A
-transfer whose address phase is sampled in that window is decoded at once
-against the reset state of the registers, like any other transfer: a CTRL
-write is performed, a read of CTRL returns 0, and a table write is
-refused with ERROR because busy is 1 in reset. No access is lost. The
+transfer whose address phase is sampled in that window is not taken in reset.
+The block holds it with ``ahb_hreadyout`` at 0 and decodes it at the first edge
+after the reset, against the registers' state after reset: a CTRL write is
+performed, a read of CTRL returns 0, and a table write is refused with ERROR
+because busy is 1 until the core has dropped its acknowledge. The data phase
+therefore has one or two wait states, and no access is lost. The master must
+keep HTRANS at IDLE while ``hresetn`` is low, as AHB-Lite requires, so only
+the last two edges of the internal reset can sample a transfer. The
 address-phase flops are not reset; in reset they sample every cycle, so the
 idle master clears them.
 

@@ -37,9 +37,13 @@ module mlse_regs
   logic       access_valid;
   logic [7:0] access_addr;
   logic       access_write;
-  logic [1:0] access_size;
+  logic [2:0] access_size;
 
+  logic       transfer;
   logic       phase_error;
+  logic       held;
+  logic       held_error;
+  logic       hold_q;
 
   logic       ready_q;
   logic       resp_q;
@@ -77,28 +81,51 @@ module mlse_regs
 
   // Capture the address phase
   // These flops have no reset. In reset they sample every cycle, since HREADY is this slave's own HREADYOUT,
-  // whose state is unknown at power-up, and the master's idle HSEL and HTRANS then clear the valid bit.
+  // whose state is unknown at power-up, and the master's idle HSEL and HTRANS then clear the valid bit. A transfer
+  // held in reset keeps them.
+  assign transfer = ahb_hsel && ahb_htrans[1] && ahb_hready;
+
   always_ff @(posedge hclk) begin
-    if (ahb_hready || hrst) begin
-      access_valid <= ahb_hsel && ahb_htrans[1] && ahb_hready;
+    if (ahb_hready || (hrst && !held)) begin
+      access_valid <= transfer;
       access_addr <= ahb_haddr;
       access_write <= ahb_hwrite;
-      access_size <= ahb_hsize[1:0];
+      access_size <= ahb_hsize;
     end
   end
 
   // Judge the transfer sampled at this edge, which is read only where HREADY is 1, and table writes against busy as
-  // it stands in their data phase, which reset holds at 1
-  assign phase_error = ahb_hsel && ahb_htrans[1] && access_error(ahb_haddr, ahb_hsize, ahb_hwrite, busy_next || hrst);
+  // it stands in their data phase
+  assign phase_error = ahb_hsel && ahb_htrans[1] && access_error(ahb_haddr, ahb_hsize, ahb_hwrite, busy_next);
+
+  // Judge a held transfer once the reset has ended
+  assign held = !ready_q && !resp_q;
+  assign held_error = access_error(access_addr, access_size, access_write, busy_next);
+
+  // Note a transfer sampled in reset
+  // The master is idle while hresetn is low, so a transfer can come only at the last two edges of the internal
+  // reset, after the master has left its own. The flag lasts one edge, which carries the wait from the first of
+  // them to the end of the reset, and is defined after the first edge of any reset.
+  always_ff @(posedge hclk) begin
+    hold_q <= hrst && transfer;
+  end
 
   // Drive the response
-  // A transfer sampled in the last cycles of the internal reset, once the master has left its own reset, is
-  // decoded like any other, so it is never lost. Otherwise reset drives an idle response, and ends an ERROR in
-  // progress with its second cycle.
+  // A transfer sampled while the internal reset is asserted is held with wait states and decoded at the first edge
+  // after the reset, so no transfer is taken in reset and none is lost. Otherwise reset drives an idle response,
+  // and ends an ERROR in progress with its second cycle.
   always_ff @(posedge hclk) begin
-    if (hrst && !(ahb_hsel && ahb_htrans[1] && ahb_hready)) begin
-      ready_q <= 1'b1;
-      resp_q <= resp_q && !ready_q;
+    if (hrst) begin
+      if (transfer) begin
+        ready_q <= 1'b0;
+        resp_q <= 1'b0;
+      end else if (!hold_q) begin
+        ready_q <= 1'b1;
+        resp_q <= resp_q && !ready_q;
+      end
+    end else if (held) begin
+      ready_q <= !held_error;
+      resp_q <= held_error;
     end else if (ahb_hready) begin
       ready_q <= !phase_error;
       resp_q <= phase_error;
@@ -116,7 +143,7 @@ module mlse_regs
 
   // Select byte lanes
   always_comb begin
-    case (access_size)
+    case (access_size[1:0])
       2'd0: lane_enable = 4'b0001 << access_addr[1:0];
       2'd1: lane_enable = access_addr[1] ? 4'b1100 : 4'b0011;
       default: lane_enable = 4'b1111;
@@ -129,10 +156,8 @@ module mlse_regs
   // Update enable
   assign enable_next = ctrl_write ? ahb_hwdata[0] : enable;
 
-  // A CTRL write that completes at the last edge of reset takes effect; garbage from power-up is cleared by the
-  // reset edges before it, in which no transfer can complete.
   always_ff @(posedge hclk) begin
-    if (hrst && !ctrl_write) begin
+    if (hrst) begin
       enable <= 1'b0;
     end else begin
       enable <= enable_next;
