@@ -5,7 +5,10 @@ Before design work the plan was reviewed against the requirements alone, by
 working concrete cases through it. Each row gives a failing case, its severity,
 the fix that the specification now contains, and the test or run that covers
 it. Rows R1 to R11 come from that review, rows R12 and R13 from a second
-reading of the plan, and row R14 from the design of the scatter bus.
+reading of the plan, row R14 from the design of the scatter bus, and rows R15
+to R19 from a reading of the signed-off design of run 6. For those, the test
+or check was written first and run on the design as it stood (commit
+bf6271f); the last column gives that result and the result after the fix.
 
 .. list-table::
    :header-rows: 1
@@ -80,9 +83,9 @@ reading of the plan, and row R14 from the design of the scatter bus.
        because the internal reset still holds the slave and HREADYOUT is high.
      - serious
      - HREADYOUT is high in reset; the address-phase flops are not reset; a
-       transfer sampled in the last reset cycles is decoded at once against the
-       reset state, so a CTRL write is performed and a table write refused with
-       ERROR.
+       transfer sampled in the last reset cycles is held with wait states and
+       decoded after the reset (since R15), so a CTRL write is performed and a
+       table write refused with ERROR.
      - Testbench run ``ahb_reset`` (an access in the first cycle after the
        reset, performed once), the same after ``rst_n`` alone in run
        ``resets``, and the four-state reset simulation.
@@ -102,8 +105,9 @@ reading of the plan, and row R14 from the design of the scatter bus.
        after power-on.
      - serious
      - Every clock-gate enable includes the internal reset; each reset's
-       minimum length is the synchronizer stages plus two cycles.
-     - Testbench run ``ahb_reset`` (tables read 0 after a reset of minimum
+       minimum length is the synchronizer stages plus two cycles. Since R15
+       the table entries have no reset, and their gate opens only for writes.
+     - Testbench run ``ahb_reset`` (CTRL reads 0 after a reset of minimum
        length); the four-state reset simulation.
    * - R11
      - ``rst_n`` falls just after a clock edge and beats are accepted while
@@ -141,3 +145,53 @@ reading of the plan, and row R14 from the design of the scatter bus.
      - Each unit holds three words and asks while fewer than two are queued,
        which gives 16 cycles.
      - RTL assertion that no block runs short of samples; run ``workload``.
+   * - R15
+     - An AHB reset in the last cycles of a table copy cleared the entries
+       while the core was still copying them, so a unit could hold a mix of
+       old and cleared entries. The bench kept its AHB resets away from
+       those cycles, and the qualified crossing's reason (the tables cannot
+       change while the request is up) did not hold in reset.
+     - serious
+     - The table entries have no reset. They change only by an OKAY write,
+       which busy refuses from the request's rise until the acknowledge has
+       fallen, and reset holds busy at 1, so the table bus is static whenever
+       the core can sample it. The crossing's reason and the specification
+       state the reset case. Entries are undefined after power-up and must be
+       written again after an AHB reset that may have cut a table write. A
+       review of the changed section against the requirements showed a write
+       cut by the reset, power-up without writes and the timing of the
+       request's fall to be unstated (now stated), and a transfer sampled in
+       the last reset cycles to be taken while the internal reset was still
+       asserted (R8). Such a transfer is now held with wait states and
+       decoded at the first edge after the reset.
+     - Copy sweep in runs ``ahb_reset`` and ``both_resets`` (every hclk cycle
+       from the enable write to the cycle after ``west_in_ready`` rises, 54
+       points, no cycle excluded). On bf6271f, with the old clearing
+       expected, the sweep passed: no decision came from a mixed table. After
+       the fix it passes with the tables kept.
+   * - R16
+     - The decision latency was neither specified nor measured, while the
+       equalizer's adaptation loop needs a bound on it.
+     - serious
+     - The specification derives the bound stage by stage at the worst
+       arbitration positions: 1093 cycles to a block's first beat and 1108 to
+       its last, from the beat that completes the block. The busy-unit term
+       rests on the measured 128-cycle unit period.
+     - Every bench run measures every block and fails above the bound. On
+       bf6271f the largest was 996 cycles (run ``workload``); after the fix
+       the same.
+   * - R19
+     - Synthesis keeps every register by name, so registers that are
+       constant or equal to another stay in the layout as cells without a
+       function.
+     - minor
+     - A second synthesis under the free policy names them, and the register
+       audit fails on any constant or unread register. The scatter no longer
+       stores the low bits of each unit's block word and tag nor bit 0 of its
+       round-robin masks (26 constant). The 26 registers equal to another are
+       the reorder's west and east pipelines, one for each port edge, and
+       stay.
+     - ``make registers``. On bf6271f it failed with 26 constant registers;
+       after the fix it passes with 0 constant, 0 unread and 26 allowed
+       equal registers (11,508 registers before, 11,483 after, two of them
+       added by the held transfer of R15).
