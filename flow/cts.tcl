@@ -25,6 +25,23 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -balance_levels -max_skew 40
 
+# Clock each synchronizer's second stage from its first stage's leaf
+# The stages have no cell between them that hold repair could pad, and on leaves apart the second stage was clocked
+# up to 25 ps after the first, which set the block's worst hold at FF.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^(.*)sync_meta(.*)$} $name -> head tail]} continue
+  set second [$block findInst "${head}sync_q${tail}"]
+  if {$second eq "NULL"} {
+    error "cts: no second stage beside $name"
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  set pin [$second findITerm CLK]
+  $pin disconnect
+  $pin connect $leaf
+  puts "cts: [$second getName] on the leaf [$leaf getName] of its first stage"
+}
+
 # Return the clock port behind a net through buffers and inverters, or an empty string behind any other cell
 proc clock_source {net} {
   while {1} {
