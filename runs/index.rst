@@ -79,3 +79,13 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 13,170
      - :doc:`005_ir_at_ss`
+   * - 7
+     - df88ace
+     - sign-off, SIGNOFF PASS
+     - +52.6
+     - 0
+     - +15.8 (FF)
+     - 0
+     - 0
+     - 13,174
+     - :doc:`006_closure`

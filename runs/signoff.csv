@@ -1,18 +1,20 @@
 name,figure,value
 mlse,bench_cycles,5158
+mlse,bench_latency_first_max_cycles,981
+mlse,bench_latency_max_cycles,996
 mlse,bench_steady_end_ns,1369.9
 mlse,bench_steady_start_ns,801
 mlse,bench_symbols_per_cycle_per_unit,0.75
-mlse,cell_area_um2,10554
+mlse,cell_area_um2,10557.6
 mlse,core_area_um2,26685.3
 mlse,die_area_um2,28441.9
 mlse,excepted_endpoints,48
 mlse,exceptions,22
-mlse,hold_slack_ns,0.013085
+mlse,hold_slack_ns,0.015838
 mlse,max_delays_ns,1.111
 mlse,period_ns,1.111
-mlse,power_mw,55.1758
-mlse,setup_slack_ns,0.028979
-mlse,synth_cells,65035
-mlse,timed_endpoints,47202
-mlse,wire_length_um,430465
+mlse,power_mw,55.1643
+mlse,setup_slack_ns,0.052601
+mlse,synth_cells,64510
+mlse,timed_endpoints,47101
+mlse,wire_length_um,435454
