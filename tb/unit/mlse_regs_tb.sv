@@ -44,6 +44,14 @@ module mlse_regs_tb;
   logic hrst;
   logic rst;
 
+  // Mark an hclk edge that already had the AHB reset active. The slave answers reset at its next edge, and without
+  // an unknown start state the synchronizer's flops can assert the reset before the first edge.
+  logic hrst_acted = 1'b0;
+
+  always @(posedge hclk) begin
+    hrst_acted <= hrst;
+  end
+
   initial begin
     forever begin
       #2.0 hclk = 1'b1;
@@ -385,7 +393,7 @@ module mlse_regs_tb;
     mirror_next = mirror;
 
     // Check every cycle once the first reset has acted
-    if (!hresetn && hrst) begin
+    if (!hresetn && hrst && hrst_acted) begin
       check(ahb_hreadyout === 1'b1, "HREADYOUT low while in reset");
     end
     if (checking) begin
@@ -522,7 +530,7 @@ module mlse_regs_tb;
       m_state <= M_DROP;
       m_enable <= ctrl_written ? enable_next : 1'b0;
       m_req <= 1'b0;
-      mirror <= '0;
+      mirror <= mirror_next;
     end else begin
       m_state <= state_next;
       m_enable <= enable_next;
@@ -652,17 +660,13 @@ module mlse_regs_tb;
     start_delay = delay;
     bus_reset = 1'b0;
     wait_done(id_read);
-    if (delay < 2) begin
-      check(result_error[id_write], "table write sampled during the internal reset not refused");
-      check(result_data[id_read] == 32'h0, "table write sampled during the internal reset changed the table");
-      check(dut_table_writes == writes_before,
-            $sformatf("table write sampled during the internal reset performed %0d times", dut_table_writes - writes_before));
-    end else begin
-      check(!result_error[id_write], "first write after reset refused");
-      check(result_data[id_read] == value, "first write after reset lost");
-      check(dut_table_writes == writes_before + 1,
-            $sformatf("first write after reset performed %0d times", dut_table_writes - writes_before));
-    end
+    // A write sampled in the last reset edges is held and decoded after the reset. The core's acknowledge is low
+    // here, so busy has cleared by then and the write is performed like a later one.
+    check(!result_error[id_write], $sformatf("first write after reset refused (sampled %0d cycle(s) after release)",
+                                             delay + 1));
+    check(result_data[id_read] == value, "first write after reset lost");
+    check(dut_table_writes == writes_before + 1,
+          $sformatf("first write after reset performed %0d times", dut_table_writes - writes_before));
     if (use_error) begin
       wait_done(id_bad);
       check(result_error[id_bad], "unmapped read after reset not refused");
@@ -692,22 +696,28 @@ module mlse_regs_tb;
     wait_idle(100);
   endtask
 
-  task automatic test_reset_clears();
+  task automatic test_reset_keeps();
     bit [31:0] value;
+    bit [31:0] written [12];
     bit        error;
 
-    $display("%t test: minimum AHB reset clears the tables", $realtime);
+    $display("%t test: minimum AHB reset clears CTRL and keeps the tables", $realtime);
     wait_idle(100);
     for (int w = 0; w < 12; w++) begin
-      write_reg(8'h10 + 8'(4 * w), 3'd2, $urandom | 32'h0101_0101, error);
+      written[w] = $urandom;
+      write_reg(8'h10 + 8'(4 * w), 3'd2, written[w], error);
     end
+    write_reg(8'h00, 3'd2, 32'h1, error);
+    wait_core(CORE_RUN, 400);
     reset_bus(4);
     for (int w = 0; w < 12; w++) begin
       read_reg(8'h10 + 8'(4 * w), 3'd2, value, error);
-      check(value == 32'h0 && !error, $sformatf("table word %0d not cleared by reset: 0x%08x", w, value));
+      check(value == written[w] && !error,
+            $sformatf("table word %0d changed by reset: 0x%08x, written 0x%08x", w, value, written[w]));
     end
     read_reg(8'h00, 3'd2, value, error);
     check(value == 32'h0, "CTRL not cleared by reset");
+    wait_idle(400);
   endtask
 
   task automatic test_sizes();
@@ -959,7 +969,7 @@ module mlse_regs_tb;
     test_first_cycle(1, 1'b0);
     test_first_cycle(2, 1'b1);
     test_first_cycle_ctrl();
-    test_reset_clears();
+    test_reset_keeps();
     test_sizes();
     test_busy_states();
     test_set_clear_write();

@@ -44,6 +44,10 @@ module mlse_reorder_tb;
   int               request_wait [2];
   int               max_request_wait;
 
+  // Engine arbitration
+  logic last_granted;
+  int   both_granted;
+
   // Scoreboard
   int cycle;
   int errors;
@@ -163,6 +167,20 @@ module mlse_reorder_tb;
       errors++;
     end
 
+    // Both engines requesting: the one not granted last goes first
+    if (rst || stream_clear) begin
+      last_granted = 1'b1;
+    end else if (ob_request == 2'b11 && ob_grant != 2'b00) begin
+      both_granted++;
+      if (ob_grant[last_granted]) begin
+        $error("both engines request and engine %0d is granted again", last_granted);
+        errors++;
+      end
+    end
+    if (!rst && !stream_clear && ob_grant != 2'b00) begin
+      last_granted = ob_grant[1];
+    end
+
     if (west_dec_valid != east_dec_valid || (west_dec_valid && west_dec_data != east_dec_data)) begin
       $error("west beat %b/%h and east beat %b/%h differ", west_dec_valid, west_dec_data, east_dec_valid,
              east_dec_data);
@@ -275,6 +293,8 @@ module mlse_reorder_tb;
     back_to_back = 1'b0;
     request_wait = '{0, 0};
     max_request_wait = 0;
+    last_granted = 1'b1;
+    both_granted = 0;
     stream_blocks = 0;
     held_block = -1;
     read_cycle = -1;
@@ -383,11 +403,48 @@ module mlse_reorder_tb;
     make_stream(41, 0, 0, -1);
     drain("phase 6", 5000);
     back_to_back = 1'b0;
-    $display("phase 6: longest wait for a grant %0d cycles", max_request_wait);
+    $display("phase 6: longest wait for a grant %0d cycles, %0d grants so far with both engines requesting",
+             max_request_wait, both_granted);
     if (max_request_wait > 4) begin
       $error("an engine waited %0d cycles for a grant", max_request_wait);
       errors++;
     end
+    if (both_granted == 0) begin
+      $error("the engines never requested together");
+      errors++;
+    end
+
+    // A core reset alone, without a stream clear, drops the waiting blocks and the beats in flight
+    $display("phase 7: core reset without a stream clear");
+    clear_stream();
+    make_stream(40, 8, 30, -1);
+    while (blocks_out < 4) begin
+      tick();
+    end
+    repeat ($urandom_range(8)) begin
+      tick();
+    end
+    rst_next = 1'b1;
+    engines_on = 1'b0;
+    request_next = '0;
+    repeat (4) begin
+      tick();
+    end
+    rst_next = 1'b0;
+    stream_blocks = blocks_out;
+    blocks_written = blocks_out;
+    beat_index = 0;
+    repeat (80) begin
+      tick();
+    end
+    if (busy) begin
+      $error("busy after a core reset without a stream clear");
+      errors++;
+    end
+    $display("phase 7: %0d blocks out before the reset, none after", blocks_out);
+    clear_stream();
+    make_stream(40, 12, 50, -1);
+    drain("phase 7", 5000);
 
     if (beats_checked == 0) begin
       errors++;

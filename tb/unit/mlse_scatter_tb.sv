@@ -56,6 +56,23 @@ module mlse_scatter_tb;
   bit  units_on;
   bit  hold_starts;
 
+  // Bank writes
+  int               bank_writes [4];
+  int               bank_writes_history [3];
+
+  // Room model
+  int               oldest;
+  int               oldest_history [3];
+  int               pushed_model;
+  bit               ready_model;
+  bit               ready_valid;
+
+  // Arbiter model
+  logic [UNITS-1:0] critical_mask_model;
+  logic [UNITS-1:0] normal_mask_model;
+  logic [UNITS-1:0] grant_model [3];
+  int               arbiter_checks;
+
   // Figures
   int  cycle = 0;
   int  errors;
@@ -188,6 +205,16 @@ module mlse_scatter_tb;
     end
   end
 
+  // Round-robin pick above the last grant, else from the bottom
+  function automatic logic [UNITS-1:0] round_robin(input logic [UNITS-1:0] bits, input logic [UNITS-1:0] above);
+    logic [UNITS-1:0] masked;
+    masked = bits & above;
+    if (masked != '0) begin
+      return masked & (~masked + 1'b1);
+    end
+    return bits & (~bits + 1'b1);
+  endfunction
+
   // Unit models: three-word buffer, one word every 8 cycles once a block starts
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -197,6 +224,40 @@ module mlse_scatter_tb;
       if (units_on && scatter_load[u] && count_history[u][3] == 1) begin
         critical_loads++;
       end
+    end
+
+    // Compare each load with the arbiter model's grant three cycles earlier
+    if (units_on && scatter_load !== grant_model[2]) begin
+      fail($sformatf("load %b, the round-robin model granted %b", scatter_load, grant_model[2]));
+    end
+    if (scatter_load != '0) begin
+      arbiter_checks++;
+    end
+
+    // Step the arbiter model from the scatter's candidates and the unit models' word counts
+    if (u_scatter.clear_q) begin
+      critical_mask_model = '0;
+      normal_mask_model = '0;
+      grant_model = '{default: '0};
+    end else begin
+      logic [UNITS-1:0] single;
+      logic [UNITS-1:0] critical;
+      logic [UNITS-1:0] normal;
+      logic [UNITS-1:0] grant;
+      for (int u = 0; u < UNITS; u++) begin
+        single[u] = count[u] == 1;
+      end
+      critical = u_scatter.candidate & single;
+      normal = u_scatter.candidate & ~single;
+      grant = (critical != '0) ? round_robin(critical, critical_mask_model) : round_robin(normal, normal_mask_model);
+      if (critical != '0) begin
+        critical_mask_model = ~((grant << 1) - 1'b1) & ~UNITS'(1);
+      end else if (normal != '0) begin
+        normal_mask_model = ~((grant << 1) - 1'b1) & ~UNITS'(1);
+      end
+      grant_model[2] = grant_model[1];
+      grant_model[1] = grant_model[0];
+      grant_model[0] = grant;
     end
 
     for (int u = 0; u < UNITS; u++) begin
@@ -226,6 +287,10 @@ module mlse_scatter_tb;
             if (scatter_data !== expected) begin
               fail($sformatf("unit %0d block %0d word %0d: data %h, expected %h", u, block, word, scatter_data, expected));
             end
+          end
+          if (word == 0 && bank_writes_history[2] < 3 * block + 4) begin
+            fail($sformatf("unit %0d read word 0 of block %0d with %0d rows in every bank, %0d needed", u, block,
+                           bank_writes_history[2], 3 * block + 4));
           end
           if (scatter_first !== (word == 0)) begin
             fail($sformatf("unit %0d block %0d word %0d: first flag %b", u, block, word, scatter_first));
@@ -331,6 +396,49 @@ module mlse_scatter_tb;
       end
       count_history[u][0] = count[u];
     end
+
+    // Count the rows written in every bank. The history holds the least count after the edges one, two and
+    // three cycles back; a word 0 loaded now was read at the edge two cycles back.
+    bank_writes_history[2] = bank_writes_history[1];
+    bank_writes_history[1] = bank_writes_history[0];
+    bank_writes_history[0] = 1 << 30;
+    for (int b = 0; b < 4; b++) begin
+      if (u_scatter.bank_enable_q[b] && u_scatter.bank_write_q[b] && !u_scatter.clear_q) begin
+        bank_writes[b]++;
+      end
+      if (u_scatter.clear_q) begin
+        bank_writes[b] = 0;
+      end
+      bank_writes_history[0] = (bank_writes[b] < bank_writes_history[0]) ? bank_writes[b] : bank_writes_history[0];
+    end
+
+    // Check the free pointer and the ready that the scatter offered against the oldest word any unit still
+    // needs. That word is the least next word of the units, taken after the loads up to three cycles back,
+    // which is when the free pointer has seen it through its five-cycle tree.
+    if (ready_valid && packed_ready !== ready_model) begin
+      fail($sformatf("packed_ready %b, the model expects %b with %0d words pushed and word %0d the oldest",
+                     packed_ready, ready_model, pushed_model, oldest_history[2]));
+    end
+    if (ready_valid && !u_scatter.clear_q && u_scatter.free_word_q !== 10'(oldest_history[2])) begin
+      fail($sformatf("free pointer at word %0d, the oldest word still needed is %0d", u_scatter.free_word_q,
+                     10'(oldest_history[2])));
+    end
+    oldest = 1 << 30;
+    for (int u = 0; u < UNITS; u++) begin
+      oldest = (BLOCK_STRIDE_WORDS * expect_block[u] + expect_word[u] < oldest)
+               ? BLOCK_STRIDE_WORDS * expect_block[u] + expect_word[u] : oldest;
+    end
+    if (u_scatter.clear_q) begin
+      ready_model = 1'b0;
+      pushed_model = 0;
+    end else begin
+      ready_model = pushed_model - oldest_history[2] <= 512 - 3;
+      pushed_model += int'(packed_valid);
+    end
+    ready_valid = units_on;
+    oldest_history[2] = oldest_history[1];
+    oldest_history[1] = oldest_history[0];
+    oldest_history[0] = oldest;
 
     // Busy must hold while a complete block is not delivered
     if (units_on && !input_busy && !scatter_busy && !units_busy()) begin
@@ -528,6 +636,10 @@ module mlse_scatter_tb;
   // Scenario
   initial begin
     errors = 0;
+    arbiter_checks = 0;
+    ready_valid = 1'b0;
+    oldest_history = '{default: 0};
+    pushed_model = 0;
     words_checked = 0;
     blocks_checked = 0;
     latency_max = 0;
@@ -560,10 +672,12 @@ module mlse_scatter_tb;
       run_stream("random", 10 + $urandom_range(90), 1'b0, 100 + $urandom_range(900), 1'($urandom_range(1)));
     end
 
-    $display("%0d words and %0d blocks checked", words_checked, blocks_checked);
+    $display("%0d words and %0d blocks checked, %0d loads against the arbiter model", words_checked, blocks_checked,
+             arbiter_checks);
     $display("request-to-load latency inside a block: at most %0d cycles over %0d words",
              latency_max, latency_count);
     $display("last beat of a block to its word 0 load: at least %0d cycles", port_latency_min);
+    $display("%0d passed, %0d failed", blocks_checked, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

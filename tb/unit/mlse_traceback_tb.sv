@@ -363,6 +363,8 @@ module mlse_traceback_tb;
 
   initial begin
     int seed_check;
+    int grant_cycle;
+    int limit;
     rst_next = 1'b1;
     clear_next = 1'b0;
     valid_next = '0;
@@ -480,6 +482,85 @@ module mlse_traceback_tb;
       $error("a word waited %0d cycles with %0d units", max_wait, LOCAL_UNITS);
       errors++;
     end
+
+    // A full queue: grants are withheld until three jobs wait behind the active one, the first unit's second
+    // job last, so that every queue entry carries a job and its slot
+    $display("phase 6: grants withheld until the queue is full");
+    grant_percent = 0;
+    start_units(2, 1'b0);
+    while (int'(u_dut.queue_count) < LOCAL_UNITS && units_running()) begin
+      tick();
+    end
+    if (int'(u_dut.queue_count) != LOCAL_UNITS) begin
+      $error("job queue reached %0d entries, expected %0d", u_dut.queue_count, LOCAL_UNITS);
+      errors++;
+    end
+    $display("phase 6: %0d jobs queued behind the active one at cycle %0d", u_dut.queue_count, cycle);
+    grant_percent = 100;
+    drain("phase 6");
+
+    // Read-ahead: the last group of a job waits for its grant when the next job arrives. Only a group's last word
+    // waits for OB, so the next job reads words 15 to 11 meanwhile and hands its first group over 4 cycles after
+    // the grant, 5 if a survivor write takes the bank in between.
+    $display("phase 7: next job reads ahead while the last group waits");
+    grant_percent = 100;
+    gap_mode = 0;
+    start_units(1, 1'b0);
+    limit = cycle + 1000;
+    while (!(expected.size() == 1 && expected[0].next_word == 0) && cycle < limit) begin
+      tick();
+    end
+    grant_percent = 0;
+    while (expected.size() < 2 && cycle < limit) begin
+      tick();
+    end
+    repeat (12) begin
+      tick();
+    end
+    grant_percent = 100;
+    while (!(ob_request && ob_grant) && cycle < limit) begin
+      tick();
+    end
+    grant_cycle = cycle;
+    tick();
+    while (!ob_request && cycle < limit) begin
+      tick();
+    end
+    $display("phase 7: next group %0d cycles after the grant", cycle - grant_cycle);
+    if (!ob_request || cycle - grant_cycle > 5) begin
+      $error("first group of the next job came %0d cycles after the grant, expected 4 or 5", cycle - grant_cycle);
+      errors++;
+    end
+    drain("phase 7");
+
+    // Write arbitration after a stream clear: one word of local unit 0 moves the round-robin pointer on, and
+    // after the clear the first of three words offered together must go to local unit 0 again
+    $display("phase 8: write arbitration restarts after a stream clear");
+    valid_next[0] = 1'b1;
+    addr_next[0] = 5'd3;
+    data_next[0] = {$urandom, $urandom};
+    tick();
+    while (!sv_accept[0]) begin
+      tick();
+    end
+    repeat (4) begin
+      tick();
+    end
+    clear_next = 1'b1;
+    tick();
+    clear_next = 1'b0;
+    tick();
+    start_units(1, 1'b1);
+    limit = cycle + 200;
+    while (sv_accept == '0 && cycle < limit) begin
+      tick();
+    end
+    $display("phase 8: first accept %b", sv_accept);
+    if (sv_accept != LOCAL_UNITS'(1)) begin
+      $error("first accept after a stream clear went to %b, expected local unit 0", sv_accept);
+      errors++;
+    end
+    drain("phase 8");
 
     $display("bank writes %0d, traceback reads %0d, cycles %0d", write_cycles, read_cycles, cycle);
     $display("min cycles from a slot's last read to its rewrite: %0d", min_margin);

@@ -114,6 +114,19 @@ module mlse_unit_tb;
     cycle <= cycle + 1;
   end
 
+  // Check that both gated clocks rise only with the core clock
+  always @(posedge dut.data_clk) begin
+    if (clk !== 1'b1) begin
+      fail("data clock rose without the core clock");
+    end
+  end
+
+  always @(posedge dut.table_clk) begin
+    if (clk !== 1'b1) begin
+      fail("table clock rose without the core clock");
+    end
+  end
+
   // Fill E freely and F1, F2 with 32 distinct nonzero entries
   task automatic make_tables();
     byte pool [$];
@@ -155,6 +168,52 @@ module mlse_unit_tb;
     end
   endtask
 
+  // Final-metric cases of the start-state stream: last sample, the state it must pick and the least metric
+  // after step 126. Levels 0, 10, 41 and -31 give a tie of states 0 and 1 at 5, state 2 one below state 1 at 26
+  // and state 3 one below state 0 at -16; a base of 1008 puts the two compared metrics at 1023 and 1024.
+  localparam int START_CASES = 6;
+  localparam byte START_LEVEL [4] = '{0, 10, 41, -31};
+  localparam byte START_LAST [START_CASES] = '{5, 26, -16, 5, 26, -16};
+  localparam int START_PICK [START_CASES] = '{0, 2, 3, 0, 2, 3};
+  localparam int START_BASE [START_CASES] = '{1019, 1008, 1008, 300, 517, 64};
+
+  bit start_state;
+
+  // Make E depend on the new symbol only and clear F1 and F2, so that every state's metric is the least metric of
+  // the step before plus its own branch metric
+  task automatic make_start_tables();
+    for (int i = 0; i < 16; i++) begin
+      e[i] = START_LEVEL[i / 4];
+      f1[i] = 0;
+      f2[i] = 0;
+    end
+  endtask
+
+  // Fill each block of the unit so that its least metric after step 126 is the case's base, from samples
+  // 0 to 15 below level 0, then end the block with the case's last sample
+  task automatic make_start_samples(int count, int blocks);
+    int left;
+    int first;
+    int take;
+    samples.delete();
+    for (int t = 0; t < count; t++) begin
+      samples.push_back(byte'($urandom_range(0, 15)));
+    end
+    for (int j = 0; j < blocks; j++) begin
+      first = 96 * (UNIT + UNITS * j);
+      left = START_BASE[j % START_CASES];
+      for (int n = 0; n < 127; n++) begin
+        take = (left > 15 * (126 - n)) ? left - 15 * (126 - n) : $urandom_range(0, left < 15 ? left : 15);
+        if (n == 126) begin
+          take = left;
+        end
+        samples[first + n] = byte'(-take);
+        left -= take;
+      end
+      samples[first + 127] = START_LAST[j % START_CASES];
+    end
+  endtask
+
   // Copy the tables over the table bus, one entry per cycle as control does
   task automatic load_tables();
     for (int i = 0; i < 48; i++) begin
@@ -182,21 +241,30 @@ module mlse_unit_tb;
 
   // Serve the unit's words as the scatter does: one grant at a time, each grant after at most seven
   // grants to other units, and the word loaded a fixed number of cycles after its grant
+  // A gapped block may also get its word 1 late, which the unit must wait for before it starts the block
   task automatic serve(int blocks, int gap_chance);
     longint granted;
     int others;
     int gap;
+    int late;
     granted = cycle;
     @(negedge clk);
     for (int j = 0; j < blocks; j++) begin
       gap = 0;
+      late = 0;
       if ($urandom_range(1, 100) <= gap_chance) begin
         gap = $urandom_range(1, 200);
+        if ($urandom_range(0, 1) == 1) begin
+          late = $urandom_range(10, 40);
+        end
       end
       gapped.push_back(gap != 0);
       repeat (gap) @(negedge clk);
       for (int w = 0; w < BLOCK_WORDS; w++) begin
         others = $urandom_range(0, 1) == 0 ? max_others : $urandom_range(0, max_others);
+        if (w == 1) begin
+          others += late;
+        end
         while (!word_request || cycle < granted + 1 + others) begin
           @(negedge clk);
         end
@@ -244,6 +312,10 @@ module mlse_unit_tb;
     end
     if (job_tag !== 6'(k % TAGS)) begin
       fail($sformatf("block %0d: job tag %0d, expected %0d", k, job_tag, k % TAGS));
+    end
+    if (start_state && trace.start != 2'(START_PICK[j % START_CASES])) begin
+      fail($sformatf("block %0d: the model picks start state %0d, the case needs %0d", k, trace.start,
+                     START_PICK[j % START_CASES]));
     end
     if (job_state !== trace.start) begin
       fail($sformatf("block %0d: start state %0d, expected %0d", k, job_state, trace.start));
@@ -383,9 +455,14 @@ module mlse_unit_tb;
     for (int w = 0; w < BLOCK_WORDS; w++) begin
       have_word[w] = 1'b0;
     end
-    make_tables();
     channel = $urandom_range(1, 100) <= channel_percent;
-    make_samples(96 * (UNIT + UNITS * (blocks - 1)) + 128, channel);
+    if (start_state) begin
+      make_start_tables();
+      make_start_samples(96 * (UNIT + UNITS * (blocks - 1)) + 128, blocks);
+    end else begin
+      make_tables();
+      make_samples(96 * (UNIT + UNITS * (blocks - 1)) + 128, channel);
+    end
     repeat (3) @(negedge clk);
     if (busy) begin
       fail("busy during stream clear");
@@ -394,7 +471,7 @@ module mlse_unit_tb;
     @(negedge clk);
     stream_clear = 1'b0;
     $display("cycle %0d: stream of %0d blocks, %s samples, load %0d cycles after grant", cycle, blocks,
-             channel ? "channel" : "uniform", pipeline);
+             start_state ? "start-state" : (channel ? "channel" : "uniform"), pipeline);
   endtask
 
   // Run the streams
@@ -424,6 +501,7 @@ module mlse_unit_tb;
     void'($value$plusargs("channel_percent=%d", channel_percent));
     abort = 1'b1;
     void'($value$plusargs("abort=%d", abort));
+    start_state = $test$plusargs("start_state");
 
     cycle = 0;
     errors = 0;
@@ -442,30 +520,49 @@ module mlse_unit_tb;
     rst = 1'b0;
     aborted_checks = 0;
 
-    // Break off a stream in mid-block by a core reset or a stream clear
+    // Break off a stream in mid-block, once by a core reset and once by a stream clear
     if (abort) begin
-      start_stream(blocks_per_stream);
-      abort_cycles = $urandom_range(200, 600);
-      fork
-        serve(blocks_per_stream, gap_percent);
-        repeat (abort_cycles) @(negedge clk);
-      join_any
-      disable fork;
-      word_load = 1'b0;
-      by_reset = $urandom_range(0, 1) == 1;
-      if (by_reset) begin
-        $display("cycle %0d: stream broken off by reset after %0d jobs", cycle, jobs_done);
+      for (int cut = 0; cut < 2; cut++) begin
+        start_stream(blocks_per_stream);
+        abort_cycles = $urandom_range(200, 600);
+        fork
+          serve(blocks_per_stream, gap_percent);
+          repeat (abort_cycles) @(negedge clk);
+        join_any
+        disable fork;
+        word_load = 1'b0;
+        by_reset = cut == 0;
+        if (by_reset) begin
+          $display("cycle %0d: stream broken off by reset after %0d jobs", cycle, jobs_done);
+          rst = 1'b1;
+        end else begin
+          $display("cycle %0d: stream broken off by stream clear after %0d jobs", cycle, jobs_done);
+          stream_clear = 1'b1;
+        end
+        repeat (2) @(negedge clk);
+        if (busy || sv_valid || job_valid) begin
+          fail("unit still busy after reset or stream clear");
+        end
+        rst = 1'b0;
+        aborted_checks = checks;
+      end
+
+      // Tables change only on a strobe, also while reset opens their clock gate with a stale index on the bus
+      for (int r = 0; r < 3; r++) begin
+        @(negedge clk);
+        table_strobe = 1'b0;
+        table_index = 6'(16 * r + $urandom_range(0, 15));
+        table_value = 8'($urandom);
         rst = 1'b1;
-      end else begin
-        $display("cycle %0d: stream broken off by stream clear after %0d jobs", cycle, jobs_done);
-        stream_clear = 1'b1;
+        repeat (2) @(negedge clk);
+        rst = 1'b0;
+        for (int i = 0; i < 16; i++) begin
+          if (dut.table_e[i] !== e[i] || dut.table_f1[i] !== f1[i] || dut.table_f2[i] !== f2[i]) begin
+            fail($sformatf("table entry %0d changed in reset with index %0d on the bus", i, table_index));
+            break;
+          end
+        end
       end
-      repeat (2) @(negedge clk);
-      if (busy || sv_valid || job_valid) begin
-        fail("unit still busy after reset or stream clear");
-      end
-      rst = 1'b0;
-      aborted_checks = checks;
     end
 
     for (int stream = 0; stream < streams; stream++) begin
