@@ -91,7 +91,7 @@ $(STAMP_DIR)/finish.sha: $(ROUTE_DB)
 $(STAMP_DIR)/views.sha: $(FINAL_DB)
 
 .PHONY: all synth floorplan pdn place cts route finish views picture signoff sim lint equiv early check check-cases model-cases xcheck scan scan-cases registers \
-  views-check views-cases \
+  views-check views-cases unit \
   function ci ci-steps tools-check FORCE
 FORCE:
 
@@ -149,13 +149,17 @@ check: $(PLACE_DEF)
 check-cases: $(PLACE_DEF)
 	python3 tests/cases/floorplan_bad_inputs.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF)
 
+# Unit testbenches of the RTL
+unit:
+	tb/unit/run_unit_tests.sh -b $(BUILD_DIR)/unit
+
 # Bench, coverage and mutants in sign-off's own runs
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function
 
 # Continuous integration
-CI_STEPS := tools-check function model-cases xcheck registers scan-cases place check check-cases scan equiv early
+CI_STEPS := tools-check function model-cases xcheck registers unit scan-cases place check check-cases scan equiv early
 
 ci-steps:
 	@echo $(CI_STEPS)
