@@ -85,7 +85,8 @@ bf6271f); the last column gives that result and the result after the fix.
      - HREADYOUT is high in reset; the address-phase flops are not reset; a
        transfer sampled in the last reset cycles is held with wait states and
        decoded after the reset (since R15), so a CTRL write is performed and a
-       table write refused with ERROR.
+       table write refused with ERROR while the core still holds its
+       acknowledge.
      - Testbench run ``ahb_reset`` (an access in the first cycle after the
        reset, performed once), the same after ``rst_n`` alone in run
        ``resets``, and the four-state reset simulation.
@@ -180,6 +181,37 @@ bf6271f); the last column gives that result and the result after the fix.
      - Every bench run measures every block and fails above the bound. On
        bf6271f the largest was 996 cycles (run ``workload``); after the fix
        the same.
+   * - R17
+     - Eight mutants survived the sign-off draws: the scatter's word-first,
+       phase-mirror and mask logic, the second traceback engine's queue,
+       the traceback's group close, the reorder's emit condition and a
+       unit's start-state compare.
+     - serious
+     - No design change. Directed unit tests were added for each (arbiter,
+       free-pointer and word-0 models in the scatter bench, a start-state
+       run in the unit bench, full-queue, read-ahead and write-arbitration
+       phases in the traceback bench), and the reorder's emit mutant is
+       proved equivalent by k-induction. Three more draws were run.
+     - ``make unit`` (19 runs). On the design as it stood the new tests pass
+       and each fails with its mutant applied by hand. Of the survivors of
+       four draws, all but four are killed at unit level or proved
+       equivalent; ``tb/unit/README.rst`` lists each with its verdict and
+       whether a top-level stimulus exists. The draw with seed 2 misses the
+       bars (22 of 30, 13 of 20); the default draw of sign-off passes them
+       (26 of 30, 16 of 20 in run 7).
+   * - R18
+     - Both traceback engines requesting an output buffer write in the same
+       cycle was never reached by the testbench.
+     - minor
+     - No design change. The branch is reachable: nothing in the engines'
+       request timing keeps them apart, and blocks paced 18 and 32 cycles
+       apart in turn brought both requests together in an exploration
+       bench. The specification's outcome is that both words are written
+       and every block leaves in stream order.
+     - Reorder unit bench (reaches the branch 345 times and checks that the
+       engine not granted last goes first; three mutants of the branch fail
+       it). The top-level bench still does not reach it (coverage 300 of
+       301 branches in run 7).
    * - R19
      - Synthesis keeps every register by name, so registers that are
        constant or equal to another stay in the layout as cells without a

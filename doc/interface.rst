@@ -231,8 +231,9 @@ Requests that meet
        after ``hresetn`` rises, while the internal reset is still asserted
      - held with ``ahb_hreadyout`` at 0 until the internal reset has ended,
        then decoded: a CTRL write is performed, a read of CTRL returns 0, a
-       table write gets ERROR (busy is 1 until the core has dropped its
-       acknowledge); from the third cycle on, accesses behave as usual
+       table write gets ERROR while the core has not yet dropped its
+       acknowledge and is performed once it has; from the third cycle on,
+       accesses behave as usual
    * - ``west_in_valid`` high in the first cycle after ``rst_n`` rises
      - not accepted; ``west_in_ready`` rises only after the tables have been
        copied

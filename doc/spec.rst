@@ -455,7 +455,9 @@ transfer whose address phase is sampled in that window is not taken in reset.
 The block holds it with ``ahb_hreadyout`` at 0 and decodes it at the first edge
 after the reset, against the registers' state after reset: a CTRL write is
 performed, a read of CTRL returns 0, and a table write is refused with ERROR
-because busy is 1 until the core has dropped its acknowledge. The data phase
+while busy is 1, that is, until the core has dropped its acknowledge. If the
+acknowledge was already low, busy clears at that edge and the table write is
+performed. The data phase
 therefore has one or two wait states, and no access is lost. The master must
 keep HTRANS at IDLE while ``hresetn`` is low, as AHB-Lite requires, so only
 the last two edges of the internal reset can sample a transfer. The
@@ -523,20 +525,27 @@ Floorplan
 The outline is a 1.5:1 rectangle whose core gives 46% utilization, counted as
 the standard-cell area of the floorplanned netlist, with every flop at the size
 of its scan flop, plus the SRAMs, over the core. The floorplan stage derives it
-from the synthesized netlist:
+from the synthesized netlist. The outline was fixed at RTL freeze, and the
+netlist of run 7, with 25 registers fewer (review rows R15 and R19), rounds to
+the same rows:
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value
+     - at RTL freeze
+     - run 7
    * - standard cells, flops as SDFHx1
      - 9,785.7 um2 (11,500 scan flops, 8 synchronizer flops)
+     - 9,737.4 um2 (11,475 scan flops, 8 synchronizer flops)
    * - seven SRAMs
+     - 2,528.1 um2
      - 2,528.1 um2
    * - core
      - 200.07 x 133.38 um = 26,685 um2 (46.1%)
+     - 200.07 x 133.38 um = 26,685 um2 (45.96%)
    * - die
+     - 206.55 x 137.70 um = 28,442 um2
      - 206.55 x 137.70 um = 28,442 um2
 
 The core keeps eight rows of margin above and below and 1.5 times that at the
