@@ -1,73 +1,581 @@
-Integration notes
-=================
+Integration
+===========
 
-These notes are for the lane integrator who places 14 copies of the block per
-lane. The ports and registers are in :doc:`interface`, the function in
-:doc:`spec`.
+Each lane places 14 copies of IRURTZUN-MLSE between its equalizer, on the
+west side of every copy, and its FEC, on the east side. A copy must decide
+4.22 symbols per ``clk`` cycle to carry its share of the 53.125 GBd lane, and
+the block sustains 4.5 (0.75 per decoder unit in the bench run ``workload``
+of run 7). The ports and registers are listed in :doc:`interface`, and the
+function in :doc:`spec`.
+
+The figures come from run 7 (commit df88ace), which built every stage from
+synthesis with ``make signoff THREADS=8`` and passed sign-off. The release run
+(see :doc:`release`) rebuilt the same design from a clean checkout. Figures
+that run 7 did not measure say where they come from. The kit's SRAM has a
+timing view for the typical corner only and an empty layout. Every figure that
+rests on them is marked as an estimate.
+
+Outline
+-------
+
+The block is a rectangle with its own margin between the core and the die
+edge. Coordinates are in um from the lower left corner of the final DEF of
+run 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - box
+     - lower left
+     - upper right
+   * - die (outline)
+     - (0, 0)
+     - (206.55, 137.70)
+   * - core (rows)
+     - (3.24, 2.16)
+     - (203.31, 135.54)
+
+The block keeps its halo inside its outline. The core stops 3.24 um from the
+west and east edges and 2.16 um from the north and south edges, so you need to
+add none for the block's cells. The abstract
+(LEF) obstructs M1 to M9 and the threshold-voltage layers over the whole
+outline. You can therefore neither route over the block nor place cells on
+it. The block routes its signals on M2 to M7, and run 7 has no signal wire on
+M1, M8 or M9. M8 and M9 carry VDD and VSS only.
+
+Pins
+----
+
+Every signal pin sits on the die edge. The spans are measured between pin
+centres in the final DEF of run 7, along the edge (y on the west and east
+edges, x on the south edge). Each pin is 0.024 um wide and reaches 0.084 um
+into the block. Pin placement chooses each position within a region of its
+edge, so take the exact positions from the abstract that you receive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - span (um)
+   * - ``west_in_valid``, ``west_in_data``, ``west_in_ready``
+     - west
+     - M4
+     - 72.540 to 82.140
+   * - ``west_dec_valid``, ``west_dec_data``
+     - west
+     - M4
+     - 66.588 to 79.644
+   * - ``east_dec_valid``, ``east_dec_data``
+     - east
+     - M4
+     - 80.796 to 83.100
+   * - ``ahb_*`` except ``ahb_htrans[0]``
+     - south
+     - M5
+     - 119.580 to 140.316
+   * - ``ahb_htrans[0]`` (not read by the block)
+     - south
+     - M5
+     - 179.868
+   * - ``clk``
+     - south
+     - M5
+     - 88.092
+   * - ``scan_en``
+     - south
+     - M5
+     - 101.916
+   * - ``rst_n``
+     - south
+     - M5
+     - 116.892
+   * - ``hresetn``
+     - south
+     - M5
+     - 117.660
+   * - ``hclk``
+     - south
+     - M5
+     - 119.964
+   * - ``scan_in``
+     - south
+     - M5
+     - 62.748 to 162.204
+   * - ``scan_out``
+     - south
+     - M5
+     - 63.132 to 180.444
+
+The two west spans overlap, because ``west_dec_valid`` is placed among the
+input pins at the top of its span, and ``hclk`` is placed among the AHB pins.
+The north edge carries no signal pin. Keep a channel free of the lane's cells
+in front of the west, east and south edges, wide enough for the lane's routes
+to reach the pins on M4 and M5.
+
+The M8 supply straps reach the west and east edges, and the M9 straps reach
+the north and south edges (see Power grid). Metal of the lane on M8 or M9
+next to the block must either join a strap end of the same net or keep the
+wide-metal spacing from it. Two copies can share their north edges when one is
+mirrored about the x axis, because the M9 straps of each net then meet at the
+same x.
 
 Clocks
 ------
 
-The port budgets count from the mean arrival of ``clk`` at the block's
-registers, not from the ``clk`` pin. You must balance the lane's clock to that
-mean arrival, which the block's Liberty views give as the clock latency of
-``clk``. Clock insertion delay inside the block is not charged to the ports.
-The west and east port registers are clocked within 30 ps of the mean arrival,
-so no port path borrows time from an early branch.
+The port budgets of the specification (section Timing budget) count from the
+mean arrival of each clock at the block's registers, not from the clock pin.
+Balance the lane's clock to that mean, so that the block's registers and the
+lane's registers on the other end of each port see the same edge. In the
+lane's clock tree, give the block's ``clk`` and ``hclk`` pins the mean arrival
+below as their insertion delay.
 
-``hclk`` is asynchronous to ``clk``. The only paths between the two domains are
-the enable request and acknowledge synchronizers and the table bus, which is
-static while it is read. In the block's constraints each of them is bounded by
-``set_max_delay`` of one ``clk`` period without clock latency.
+.. list-table::
+   :header-rows: 1
 
-In scan shift both clock ports carry the 10 ns shift clock.
+   * - clock
+     - corner
+     - mean register arrival
+     - Liberty least insertion
+     - Liberty greatest insertion
+   * - ``clk``
+     - SS
+     - 297.6 ps
+     - 262.5 ps
+     - 297.2 ps
+   * - ``clk``
+     - TT
+     - 211.4 ps
+     - no view
+     - no view
+   * - ``clk``
+     - FF
+     - 162.5 ps
+     - 142.3 ps
+     - 166.8 ps
+   * - ``hclk``
+     - SS
+     - 146.2 ps
+     - 112.5 ps
+     - 125.4 ps
+   * - ``hclk``
+     - TT
+     - 99.9 ps
+     - no view
+     - no view
+   * - ``hclk``
+     - FF
+     - 74.3 ps
+     - 59.8 ps
+     - 66.7 ps
+
+The mean comes from the sign-off timing of run 7, with each clock port driven
+by ``BUFx2_ASAP7_75t_R``. The Liberty views do not carry the mean. They give
+the least and the greatest insertion of the rising edge to the block's
+registers (``min_clock_tree_path`` and ``max_clock_tree_path`` of the clock
+pin) as tables over the slew at the pin, and the table above lists their
+values at zero slew. Take the mean from the sign-off figures, and use the
+Liberty tables to see how the insertion moves with the slew of your driver.
+Note that at zero slew the ``hclk`` range at both corners and the ``clk``
+range at SS lie below the mean of the sign-off timing.
+
+In run 7 the ``clk`` registers spread over 18.3 ps at SS, and every register
+on a port path is clocked within 5.6 ps of the mean at every corner, against
+the 30 ps that the specification allows.
+
+``hclk`` is asynchronous to ``clk``, and the lane needs no phase relation
+between them. Sign-off of run 7 found these crossings, each bounded in the
+block's constraints by ``set_max_delay`` of one ``clk`` period (1.111 ns)
+without clock latency and with no hold check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+     - bits
+   * - enable request, ``hclk`` to ``clk``
+     - two-flop synchronizer
+     - 1
+   * - acknowledge, ``clk`` to ``hclk``
+     - two-flop synchronizer
+     - 1
+   * - table bus, ``hclk`` to ``clk``
+     - qualified (static while the core reads it)
+     - 384
+   * - ``rst_n``
+     - reset synchronizer
+     - 1
+   * - ``hresetn``
+     - reset synchronizer
+     - 1
+
+The Liberty views time ``rst_n`` and ``hresetn`` with setup and hold arcs
+against ``clk`` and ``hclk``, because the timing model leaves out the block's
+exceptions. Both resets are asynchronous at the block, so constrain them in
+the lane as the block does, with a maximum delay of 1.111 ns without clock
+latency and no hold check.
+
+In scan shift both clock ports carry the shift clock of 10 ns (100 MHz). Run 7
+met shift timing with +618.7 ps of setup slack at SS and +15.8 ps of hold
+slack at FF. The Liberty views cover the functional mode only. The shift mode
+has its constraints but no timing model, so time the scan paths in the lane
+with the netlist and SPEF.
 
 Resets
 ------
 
-Both resets are synchronized inside the block, for assertion and release.
-Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``hresetn`` low for at
-least 4 ``hclk`` cycles. Release ``hresetn`` synchronously to ``hclk``, as the
-AHB master does. The block reaches its reset state two clock edges after its
-reset port is sampled low, and ``west_in_ready`` and both decision valids are 0
-from then on.
+Each reset port reaches only its own two-flop synchronizer, which synchronizes
+both the assertion and the release. You can assert either reset at any time,
+alone or with the other. Release ``hresetn`` synchronously to ``hclk``, as the
+interface requires of the AHB reset, and keep ``ahb_htrans`` at IDLE while
+``hresetn`` is low, as AHB-Lite requires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - drops every sample, block and decision in flight, holds
+       ``west_in_ready`` and both decision valids low, and returns the core to
+       idle with its acknowledge low. ``CTRL`` and the table entries keep their
+       values. If ``CTRL.enable`` is still 1 when the reset ends, the core
+       copies the tables again and starts a new stream.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - clears ``CTRL.enable`` and sets busy, and leaves the table entries as
+       they are. The core sees the request fall, drains the complete blocks
+       as after a disable and drops its acknowledge, and only then does busy
+       clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - entry
+     - exit
+   * - ``rst_n``
+     - ``west_in_ready`` and both decision valids are 0 from the second
+       ``clk`` edge after ``rst_n`` is sampled low.
+     - The internal reset ends at the second ``clk`` edge after ``rst_n`` is
+       sampled high. With ``CTRL.enable`` at 1, ``west_in_ready`` rises once
+       the core has copied the 48 table entries, one per cycle.
+   * - ``hresetn``
+     - The internal reset acts from the second ``hclk`` edge after ``hresetn``
+       is sampled low and drops the request, which the core sees up to three
+       ``clk`` cycles later. ``ahb_hreadyout`` is 1 from the third ``hclk``
+       edge at which ``hresetn`` is low.
+     - The internal reset ends two ``hclk`` edges after ``hresetn`` is sampled
+       high. A transfer whose address phase is sampled at one of those two
+       edges is held with ``ahb_hreadyout`` at 0 and decoded at the first edge
+       after the reset. Its data phase has one or two wait states, and no
+       access is lost. From the third cycle on
+       every transfer behaves as usual.
+
+A transfer held in this way sees the registers as the reset left them. A
+``CTRL`` write is performed, a read of ``CTRL`` returns 0, and a table write
+gets ERROR, because busy stays 1 until the core has dropped its acknowledge.
+
+The table entries have no reset. Their state after each event is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - table entries
+   * - power-up
+     - undefined
+   * - scan shift
+     - undefined
+   * - ``rst_n``
+     - kept
+   * - ``hresetn``
+     - kept, except the bytes of a table write that the reset cuts, which are
+       undefined
+
+Because an AHB reset can cut a sequence of table writes, write all 48 entries
+after power-up, after scan and after every AHB reset, before the next enable.
+Without that, the handshake, ``STATUS``, ``west_in_ready`` and both decision
+valids behave as usual, and only the decided symbols are undefined. The
+specification (section Resets) gives the full behaviour.
 
 Bus
 ---
 
 The block decodes ``ahb_haddr[7:0]`` only. Decode the upper address bits into
-``ahb_hsel`` in the interconnect. ``ahb_hready`` must be the bus's HREADY, which
-is this block's ``ahb_hreadyout`` while it owns the data phase.
+``ahb_hsel`` in the interconnect. ``ahb_hready`` must be the bus's HREADY,
+which is this block's ``ahb_hreadyout`` while it owns the data phase.
 
-Scan
-----
+Latency
+-------
 
-The block has eight chains. Chains 0 to 6 hold the ``clk`` flops and chain 7
-the ``hclk`` flops; ``scan_in[i]`` feeds chain *i* and ``scan_out[i]`` ends it.
-Every scan flop inverts (SDFHx1 has only QN), and timing repair may add
-inverters on the chains, so each chain has its own overall polarity. The scan
-chain check of the final netlist reports each chain's length and polarity. Drive ``scan_en`` to
-0 in functional operation; it opens every clock gate and holds both internal
-resets inactive while it is 1.
-
-Power
------
-
-The block uses VDD and VSS only, with M8 and M9 straps for the lane's bump
-array. The grid is fed from that array on the M9 straps. M8 and M9 carry no
-signal.
-
-Pins
-----
+A block leaves as 16 decision beats in consecutive cycles, on both decision
+ports at once. The specification (section Latency) bounds its latency for
+every input pattern that the west port allows, counted in ``clk`` cycles from
+the edge that accepts the west beat carrying the block's last sample. The
+bound is derived there, not measured. The last column gives the largest
+latency that the bench run ``workload`` measured in run 7.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - ports
-   * - west, middle
-     - ``west_in_*``, ``west_dec_*``
-   * - east, middle
-     - ``east_dec_*``
-   * - south
-     - ``ahb_*``, ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_*``
+   * - decision beat
+     - bound
+     - at 1.111 ns
+     - workload, run 7
+   * - first
+     - 1093 cycles
+     - 1214.3 ns
+     - 981 cycles
+   * - last
+     - 1108 cycles
+     - 1231.0 ns
+     - 996 cycles
+
+Latencies near the bound need full input banks, as when ``west_in_valid`` is
+held high.
+
+Power
+-----
+
+The sign-off power check of run 7 ran the bench run ``workload``, the
+sustained workload of the testbench, on the final netlist with its extracted
+parasitics, in the functional mode at SS (0.63 V, 100 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+   * - one copy
+     - 55.16 mW
+   * - seven SRAMs (estimate)
+     - 28.44 mW (51.6%)
+   * - everything else
+     - 26.72 mW
+   * - leakage, included above
+     - 1.47 mW
+   * - 14 copies (one lane)
+     - 772.3 mW
+
+Both totals include the SRAM estimate. Each SRAM is counted at 4.06 mW to
+4.07 mW. That is the 2.56 mW to 2.57 mW that its typical-only Liberty view
+gives on the workload, plus 1.5 mW that the sign-off limits add to every SRAM.
+Run 7 did not measure power at TT. Run 5 measured 60.96 mW at TT, on the layout
+before each SRAM had a grid of its own.
+
+Power grid
+----------
+
+The block uses VDD and VSS only. Its upper grid is a mesh of M8 and M9 straps
+over the whole die, VDD and VSS straps alternating 2.7 um apart. The table
+gives the straps in the final DEF of run 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - straps
+     - width
+     - pitch per net
+     - in the abstract
+   * - M9
+     - vertical, die edge to die edge
+     - 37 VDD, 37 VSS
+     - 1.6 um
+     - 5.4 um
+     - supply pins over their whole length
+   * - M8
+     - horizontal, die edge to die edge
+     - 24 VDD, 25 VSS
+     - 1.6 um
+     - 5.4 um
+     - supply pins at their ends on the west and east edges
+
+Feed the block from the lane's bump array onto the M9 straps. Static IR drop
+was judged with that array modelled as one feed point per bump, on the
+nearest M9 strap of the bump's net. The bumps of each rail are on a 50 um
+grid, and the VSS grid is offset from the VDD grid by 25 um in x and in y. The
+pair is centred on the die, with a VDD bump 12.5 um to the left of and below
+the die's centre and a VSS bump 12.5 um to the right of and above it. That
+gives 12 feed points per rail, at every combination of the x and y below
+(um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - x
+     - y
+   * - VDD
+     - 40.34, 88.94, 142.94, 191.54
+     - 6.35, 56.35, 106.35
+   * - VSS
+     - 16.04, 64.64, 113.24, 167.24
+     - 31.35, 81.35, 131.35
+
+Run 7 judged the drop at SS (0.63 V) with the power of the workload, against
+a limit of 3% on each rail. Both figures are estimates. The SRAM currents are
+estimates, and the SRAMs' layout is empty, so the drop inside them is not
+modelled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - where
+   * - VDD
+     - 2.65% (16.7 mV)
+     - IB0 (``u_scatter.u_ib0.u_ram``)
+   * - VSS
+     - 2.71% (17.1 mV)
+     - SB1 (``u_traceback1.u_sb.u_ram``)
+
+If the lane's bump array differs, judge the drop again with its feed points.
+
+1. Print the feed points of your array from the final layout with
+   ``scripts/feed_points build/mlse/final/mlse.def --pitch P --offset O``,
+   where P is the bump pitch of each rail and O the offset of VSS from VDD,
+   both in um. The script centres the pair of grids on the die in the same
+   way. For another origin, edit its points by hand.
+2. Replace the lines ``sources.VDD`` and ``sources.VSS`` under ``[power]`` in
+   ``signoff/mlse.toml`` with its output.
+3. Run the drop check alone with
+   ``signoff run signoff/mlse.toml --only ir --out DIR``, where DIR is a
+   folder of your own. The check fails if either rail drops more than 3%.
+
+Scan
+----
+
+The final netlist of run 7 has eight scan chains with 11,475 scan flops in
+all. ``scan_in[i]`` feeds chain *i* and ``scan_out[i]`` ends it. Every scan
+flop inverts (SDFHx1 has only QN) and timing repair can add inverters, so each
+chain has its own polarity. An inverted chain delivers at ``scan_out`` the
+complement of what was shifted in at ``scan_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - scan flops
+     - polarity
+   * - 0
+     - ``clk``
+     - 1,581
+     - inverted
+   * - 1
+     - ``clk``
+     - 1,582
+     - not inverted
+   * - 2
+     - ``clk``
+     - 1,581
+     - inverted
+   * - 3
+     - ``clk``
+     - 1,582
+     - not inverted
+   * - 4
+     - ``clk``
+     - 1,581
+     - inverted
+   * - 5
+     - ``clk``
+     - 1,582
+     - not inverted
+   * - 6
+     - ``clk``
+     - 1,582
+     - not inverted
+   * - 7
+     - ``hclk``
+     - 404
+     - not inverted
+
+Shift every chain at 10 ns (100 MHz) on both clock ports. The scan ports have
+2.0 ns outside the block in shift and 500 ps in functional operation, counted
+from the mean arrival of the chain's clock. The shift simulation of the final
+netlist of run 7 moved 1,782 cycles through all eight chains and passed.
+
+Drive ``scan_en`` to 0 in functional operation. At 1 it opens every clock gate
+and holds both internal resets inactive. Both modes hold ``scan_en``
+constant, so no path from it is timed, and you must change it only while both
+clocks are stopped. After a scan session, drive ``scan_en`` to 0, apply both
+resets and write the tables.
+
+Estimates
+---------
+
+The kit's SRAM model (fakeram7_128x64) has one timing view, at the typical
+corner (``tt_1.0_25.0``), which the flow and sign-off use at every corner. Its
+layout is empty, and its LEF gives only pins and obstructions. These figures
+and views rest on the model and are estimates.
+
+* Every timing path to or from an SRAM, in sign-off and in the Liberty
+  views. The constraints derate the SRAM's delays by 10% in place of 5% for
+  this reason.
+* The SRAM clock pins, which the router's clock report of run 7 places from
+  5.9 ps before to 2.4 ps after the mean register arrival at SS.
+* The SRAM power (28.44 mW of 55.16 mW in run 7) and so the IR drop, whose worst points
+  lie at SRAMs on both rails.
+* DRC and LVS, which take each SRAM as a black box of its LEF pins.
+* The GDS, in which each of the seven SRAMs is an empty cell, because the kit
+  has no layout for it.
+
+Hand-off views
+--------------
+
+``make views`` writes the abstract, the timing views, the netlist, the
+parasitics and the constraints. ``make finish`` writes the layout, on which
+``make views`` depends. ``make views-check`` (``scripts/check_views``) reads
+the hand-off views back and compares them with each other and with the final
+layout: the top name, the die size against the DEF and the GDS, the pins of
+the LEF and Liberty views against the netlist's ports, the supply pins, the two
+Liberty corners, the nets of the SPEF, the hand-off SDC against the block's
+constraints and the timing arcs of every port. It fails if a view is missing
+or cannot be read. ``make signoff`` builds the layout and the views, runs the
+views check and the project's other checks on the final layout, and then the
+whole sign-off. The views check passed in run 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - target
+   * - GDS
+     - ``build/mlse/final/mlse.gds``
+     - ``make finish``
+   * - DEF
+     - ``build/mlse/final/mlse.def``
+     - ``make finish``
+   * - LEF abstract
+     - ``build/mlse/views/mlse.lef``
+     - ``make views``
+   * - Liberty at SS and FF
+     - ``build/mlse/views/mlse_ss.lib``, ``mlse_ff.lib``
+     - ``make views``
+   * - netlist without taps and fillers
+     - ``build/mlse/views/mlse.v`` (the same as ``build/mlse/final/mlse.v``)
+     - ``make views``
+   * - SPEF
+     - ``build/mlse/views/mlse.spef``
+     - ``make views``
+   * - SDC of the functional and shift modes
+     - ``build/mlse/views/func.sdc``, ``shift.sdc``
+     - ``make views``
+
+The SPEF is the router's extraction with the kit's rules, which serve every
+corner. Each Liberty view was written in a session of its own corner, with the
+functional constraints and without the outside drivers, so that the lane's own
+drivers apply. Both SDC files count the port budgets from the mean clock
+arrival with ``at_mean_arrival`` of the sign-off command's ``sdc.tcl``, so read
+them where that command is installed.
