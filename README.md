@@ -9,34 +9,38 @@ clock and seven 128x64 SRAMs. The RTL is frozen at six decoder units.
 
 ![Routed layout](doc/img/layout.png)
 
-The picture shows the routed block of run 6: input banks at the west end of the
+The picture shows the routed block of run 7: input banks at the west end of the
 north and south edges, survivor banks in the east corners and the output buffer
 in the middle of the east edge. It is `make picture` reduced to 700 pixels and
 16 colours.
 
-**Status:** signed off. `make signoff` gives SIGNOFF PASS in both modes (`func` and `shift`) with every check of the command passed or not applicable, and the project's own checks pass. The figures below were recorded in [runs/signoff.csv](runs/signoff.csv), and a later `make signoff THREADS=6` from a fresh checkout of commit `d8fbee5` also ended SIGNOFF PASS, with the record check (29 checks) passed.
+**Status:** signed off. `make signoff` gives SIGNOFF PASS in both modes (`func`
+and `shift`) with every check of the command passed or not applicable, and the
+project's own checks pass. The figures below are from run 7 on commit
+`df88ace`, recorded in [runs/signoff.csv](runs/signoff.csv).
 
 ## Targets
 
-Figures are from run 6 on commit `96d4744`, made by `make signoff`, which
-rebuilt the layout from the power grid on. Runs are described in [runs/index.rst](runs/index.rst).
+Figures are from run 7 on commit `df88ace`, made by `make signoff THREADS=8`
+from synthesis on. Runs are described in [runs/index.rst](runs/index.rst).
 
 | target | required | measured | state |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns | +29.0 ps | met |
-| hold at SS, TT and FF, 8 ps uncertainty | met | +13.1 ps (FF) | met |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns | +52.6 ps | met |
+| hold at SS, TT and FF, 8 ps uncertainty | met | +15.8 ps (FF) | met |
 | AHB clock `hclk` | 4.0 ns | met in both modes | met |
-| scan shift | 10 ns on both clocks | +569 ps setup at SS | met |
+| scan shift | 10 ns on both clocks | +619 ps setup at SS, +15.8 ps hold at FF | met |
 | west port budgets | 722 ps outside | met (sign-off port budgets and skew) | met |
 | east port budget | 500 ps outside | met | met |
 | AHB port budgets | 2.0 ns outside | met | met |
-| port registers within 30 ps of the mean clock arrival | 30 ps | 11.8 ps | met |
-| outline | 1.5:1 at 46% starting utilization | 206.55 x 137.70 um die, 200.07 x 133.38 um core, 46.1% | met, fixed at RTL freeze |
+| port registers within 30 ps of the mean clock arrival | 30 ps | 5.6 ps | met |
+| outline | 1.5:1 at 46% starting utilization, die area at most 28,442 um2 | 206.55 x 137.70 um die (28,441.9 um2), 200.07 x 133.38 um core | met, fixed at RTL freeze |
 | signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | met |
-| static IR drop | 3% per rail, 1.5 mW per SRAM | VDD 2.66%, VSS 2.68% at SS | met (SRAM power is an estimate) |
-| SLVT share | at most 25% of cells | 10.43% | met |
+| static IR drop | 3% per rail, SRAMs at Liberty power plus 1.5 mW | VDD 2.65%, VSS 2.71% at SS | met (SRAM power is an estimate) |
+| SLVT share | at most 25% of cells | 12.02% | met |
 | sustained throughput | 0.75 symbols per cycle per unit | 0.75 (bench run `workload`) | met |
-| full scan and clock gating | required | 11,500 scan flops in 8 chains, 13 clock gates, scan shift simulation passes | met |
+| decision latency | stated bound: 1108 cycles to a block's last beat, 1093 to its first | 996 and 981 cycles (bench run `workload`), every run checked against the bound | met |
+| full scan and clock gating | required | 11,475 scan flops in 8 chains, 13 clock gates, scan shift simulation passes | met |
 | DRC and LVS | no class of error beyond a stock block's | 0 violations, LVS passes | met (SRAM is a black box) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels and faults not applicable; this run wrote the record) | met |
 
@@ -46,15 +50,25 @@ LVS see it as a black box.
 
 ## Open items
 
-- Eight mutants survived across the mutant draws that were run. They pass the
-  sign-off bars but have no test that catches them yet: the scatter's word-first
-  and phase-counter logic, the second traceback engine's job queue (never more
-  than one job waits), the traceback's early group close, the reorder's emit
-  condition and the start-state compare of a unit. Their analysis is in
-  [runs/003_routed.rst](runs/003_routed.rst) and [tb/README.rst](tb/README.rst).
+- The mutant draws leave survivors in the scatter's word-first, phase-mirror
+  and mask logic, the second traceback engine's queue, the traceback's group
+  close, the reorder's emit condition and the start-state compare of a unit.
+  They pass the sign-off bars (26 of 30 and 16 of 20 in run 7). Directed unit
+  tests and the arguments for those that cannot change an output are in
+  [tb/unit/README.rst](tb/unit/README.rst); the top-level bench does not catch
+  them.
 - One branch of the output buffer's arbitration (both traceback engines
-  writing in the same cycle) is never reached by the testbench.
-- The latency of traceback and output has not been measured.
+  writing in the same cycle) is never reached by the top-level bench; see
+  [tb/unit/README.rst](tb/unit/README.rst).
+- The busy-unit term of the decision latency bound rests on the measured
+  128-cycle unit period. The scatter's arbitration does not prove that period
+  at block boundaries (see the Latency section of the specification).
+- The hand-off views model the functional mode only, and the Liberty views keep
+  setup and hold arcs on `rst_n` and `hresetn` that the block's constraints
+  waive; [doc/integration.rst](doc/integration.rst) says how to constrain them.
+- The IR drop rests on the bump alignment chosen for the lane (50 um grid per
+  rail, VSS offset 25 um); a different array needs `scripts/feed_points` and
+  the ir check again.
 
 ## Using the repository
 
@@ -62,15 +76,16 @@ The test command is
 
     make ci
 
-which runs the sign-off command's function checks (lock, design, bench,
-coverage and mutants), the model cases, the four-state reset simulation, the scan
-checks, the flow through placement, the floorplan check and its bad inputs, the
-scan shift simulation of the placed netlist, the equivalence proof of the placed
-netlist and `signoff run --early` on the placed DEF. `.ci/run` calls it one step
-at a time. `make signoff` builds every stage to GDS, the hand-off views
-(`build/mlse/views`: LEF, Liberty at SS and FF, netlist, SPEF, SDC of both
-modes) and the picture, runs the project's own checks on the final layout and
-then the whole sign-off.
+which runs the sign-off command's function checks (lock, design, bench, coverage
+and mutants), the model cases, the four-state reset simulation, the register
+audit, the unit testbenches, the scan checks, the flow through placement, the
+floorplan check and its bad inputs, the scan shift simulation of the placed
+netlist, the equivalence proof of the placed netlist and `signoff run --early`
+on the placed DEF. `.ci/run` calls it one step at a time. `make signoff` builds
+every stage to GDS, the hand-off views (`build/mlse/views`: LEF, Liberty at SS
+and FF, netlist, SPEF, SDC of both modes) and the picture, runs the project's
+own checks on the final layout (the views check and its bad copies among them)
+and then the whole sign-off.
 
 The build needs the installed sign-off command `signoff`, the four tools listed
 in [tools/README.rst](tools/README.rst) (synthesis, the router, the simulator and
