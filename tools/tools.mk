@@ -94,7 +94,7 @@ equiv: $(EQ_FROM) $(SYNTH_NETLIST) $(CHECK_LIB_FILES)
 AUDIT_DIR := $(BUILD_DIR)/register_audit
 REGISTER_TWINS := u_reorder.middle_* u_reorder.east_stage_* u_reorder.west_port_* u_reorder.east_port_*
 
-registers: $(RTL_FILES) tools/synth.tcl tools/count_registers tests/cases/registers_bad.tsv
+registers: $(RTL_FILES) $(LIB_FILES) tools/synth.tcl tools/count_registers tests/cases/registers_bad.tsv
 	rm -rf $(AUDIT_DIR)
 	mkdir -p $(AUDIT_DIR) $(LOG_DIR)
 	REGISTER_AUDIT=1 SYNTH_DIR=$(AUDIT_DIR) SYNTH_LIBS="$(LIB_FILES)" RTL_FILES="$(RTL_FILES)" \
