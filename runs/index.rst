@@ -89,3 +89,13 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 13,174
      - :doc:`006_closure`
+   * - 8
+     - df05afd
+     - sign-off, SIGNOFF PASS (release 1.0)
+     - +52.6
+     - 0
+     - +15.8 (FF)
+     - 0
+     - 0
+     - 13,174
+     - :doc:`007_release`

@@ -17,7 +17,8 @@ in the middle of the east edge. It is `make picture` reduced to 700 pixels and
 **Status:** signed off. `make signoff` gives SIGNOFF PASS in both modes (`func`
 and `shift`) with every check of the command passed or not applicable, and the
 project's own checks pass. The figures below are from run 7 on commit
-`df88ace`, recorded in [runs/signoff.csv](runs/signoff.csv).
+`df88ace`, recorded in [runs/signoff.csv](runs/signoff.csv), and run 8 repeated
+them from a clean checkout of the release commit `df05afd`.
 
 ## Targets
 
@@ -47,6 +48,13 @@ from synthesis on. Runs are described in [runs/index.rst](runs/index.rst).
 The SRAM model of the kit has one timing view for all corners and an empty
 layout. Its timing, power and IR figures are therefore estimates, and DRC and
 LVS see it as a black box.
+
+## Release 1.0
+
+Release 1.0 is commit `df05afd`, tagged `v1.0`. A clean checkout of it gave
+SIGNOFF PASS with `make signoff THREADS=8` in run 8, with the figures of run 7
+unchanged, and CI passed on it. [doc/release.rst](doc/release.rst) lists what
+the release contains and where each hand-off view is built.
 
 ## Open items
 
