@@ -9,6 +9,12 @@ reading of the plan, row R14 from the design of the scatter bus, and rows R15
 to R19 from a reading of the signed-off design of run 6. For those, the test
 or check was written first and run on the design as it stood (commit
 bf6271f); the last column gives that result and the result after the fix.
+Rows R20 to R29 come from a review of the release 1.1 change (the loaded flags
+and the enable guard) against the requirements and the changed sections of the
+specification and interface alone. Each fault was in the text; the RTL of the
+patch already behaved as the fix now states, and the covering test is in the
+patched testbench (``+test=registers`` runs ``test_loaded`` after
+``test_registers``) or the patched register unit bench.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +233,95 @@ bf6271f); the last column gives that result and the result after the fix.
        after the fix it passes with 0 constant, 0 unread and 26 allowed
        equal registers (11,508 registers before, 11,483 after, two of them
        added by the held transfer of R15).
+   * - R20
+     - A transfer sampled at the fourth or fifth edge of a minimum AHB reset
+       would see ``ahb_hreadyout`` at 1, since the text said that the
+       internal reset sets its flop, and its write would be lost with OKAY.
+     - serious (text)
+     - The specification states that an edge in reset that samples a
+       transfer clears ``ahb_hreadyout`` and that only other edges set it.
+     - Bench runs ``reset_timing`` and ``registers`` (held transfers at the
+       first, second and third edge after ``hresetn`` rises, with the wait
+       states checked cycle by cycle).
+   * - R21
+     - The address-phase flops were said to sample every cycle in reset, so
+       a held table write would be overwritten by the next address that the
+       master drives while ``ahb_hready`` is 0.
+     - serious (text)
+     - The flops sample in reset only while no transfer is held, and keep a
+       held address phase as at any other time.
+     - Bench run ``registers`` (held table write performed at its own
+       address and setting its flags). No test drives the next address
+       phase while a transfer is held; this stays open.
+   * - R22
+     - A CTRL write held by the reset could take its judging wait state on
+       top of the hold, which would give three wait states against the
+       stated one or two.
+     - moderate
+     - The decode edge is named (the first edge without reset), and
+       ``ahb_hwdata[0]`` is sampled there, so the hold replaces the judging
+       wait state.
+     - Bench run ``registers`` (held CTRL writes of 1 and 0 at the first,
+       second and third edge after ``hresetn`` rises: one or two wait states,
+       then ERROR or OKAY); register unit bench.
+   * - R23
+     - A 64-bit write to 0x00 while ``loaded`` is 0 matched both the judged
+       write (one wait state, OKAY for enable 0) and the size rule (ERROR).
+     - moderate
+     - Only 8, 16 and 32-bit writes are judged; a larger size gets ERROR
+       without a wait state.
+     - Bench run ``registers`` (every CTRL write is checked against this
+       rule, which is no longer optional for oversized writes).
+   * - R24
+     - "The block enforces this" also covered power-up and scan, where the
+       flags may all read 1 and an enable would be accepted.
+     - moderate
+     - The block enforces the reload after an AHB reset only. After
+       power-up and scan the flags are undefined, and ``hresetn`` must be
+       applied first; the integration notes give the sequence.
+     - Four-state reset simulation (``STATUS.loaded`` is a known 0 after the
+       AHB reset); integration notes, software sequence.
+   * - R25
+     - The flags could be read as clocked through the table clock gate,
+       whose enable does not include the reset, so a reset without a table
+       write would leave them set.
+     - moderate
+     - The specification states that the flags are clocked by ``hclk``
+       directly.
+     - Bench runs ``ahb_reset``, ``both_resets`` and ``registers`` (flags
+       cleared by resets of minimum length with no table write in flight);
+       the ECO puts the flags on leaves of the ungated hclk tree.
+   * - R26
+     - The moment at which busy is judged for a table write was not stated,
+       and the held-transfer text implied the value after the edge.
+     - moderate
+     - A table write is judged against busy as it stands after the edge that
+       samples its address phase, the same rule as for a held write.
+     - Bench runs ``ahb_reset`` and ``registers`` (table writes at the edge
+       where the handshake returns to idle); register unit bench.
+   * - R27
+     - "With one exception" omitted the held transfer as a second source of
+       wait states before OKAY.
+     - minor
+     - The interface names both exceptions.
+     - Text only.
+   * - R28
+     - The rows for an enable while busy and an enable while not loaded
+       overlapped after an AHB reset, with outcomes of waiting and of ERROR.
+     - minor
+     - The busy row applies with ``loaded`` at 1; with ``loaded`` at 0 the
+       enable gets ERROR.
+     - Bench run ``ahb_reset`` (enable during the drain after an AHB reset
+       gets ERROR and CTRL reads 0).
+   * - R29
+     - The cut table write was placed at the first edge of the internal
+       reset, which a master inside the AHB reset cannot reach, and the
+       minimum reset length was derived from a wrong count of edges.
+     - minor
+     - The cut write is any write that completes from the edge where
+       ``hresetn`` is first sampled low up to the first edge of the internal
+       reset; its flags are cleared by that reset. The minimum length is
+       derived from the refill of the acknowledge synchronizer.
+     - Bench run ``registers`` (write cut at the first edge of the internal
+       reset by a master outside the reset, alone and with ``rst_n``: the
+       byte changes and ``loaded`` stays 0 until it is written again).

@@ -172,7 +172,8 @@ Registers
      - STATUS
      - read only
      - bit 0 ``idle``, bit 1 ``running`` (the synchronized acknowledge of the
-       core), bits 11:8 NUM_UNITS; writes are ignored with OKAY
+       core), bit 2 ``loaded`` (every table entry written since the AHB
+       reset), bits 11:8 NUM_UNITS; writes are ignored with OKAY
    * - 0x10 to 0x1F
      - E
      - read/write
@@ -187,17 +188,39 @@ Registers
      - F2[i] at byte 0x30 + i
 
 Table bytes are little-endian within a word, so the word at 0x10 holds E[0] in
-bits [7:0] and E[3] in bits [31:24]. CTRL resets to 0. The table entries have no
-reset: they keep their values through an AHB reset, except that a table write
-cut by the reset can leave its bytes undefined, and they are undefined after
-power-up and scan. You must write every entry after power-up, scan or an AHB
-reset, before the next enable; otherwise only the decided symbols are
-undefined. Every access of
-8, 16 or 32 bits that is naturally aligned is allowed; a table write changes
-only the bytes that it addresses.
+bits [7:0] and E[3] in bits [31:24]. CTRL resets to 0. Every access of 8, 16 or
+32 bits that is naturally aligned is allowed; a table write changes only the
+bytes that it addresses.
 
-An OKAY response has no wait state. An ERROR response takes two cycles
-(``ahb_hreadyout`` 0 with ``ahb_hresp`` 1, then both 1) and changes nothing.
+The table entries have no reset: they keep their values through an AHB reset,
+except that a table write cut by the reset can leave its bytes undefined, and
+they are undefined after power-up and scan. Each entry therefore has a loaded
+flag, which the AHB reset clears. An OKAY table write sets the flag of every
+entry whose byte it writes (one for a byte, two for a halfword, four for a
+word), and a write refused with ERROR sets none. ``STATUS.loaded`` is 1 when
+all 48 flags are set. A table write that completes at the first edge of the
+internal reset changes its bytes but leaves their flags clear.
+
+A write of 1 to ``CTRL.enable`` while ``STATUS.loaded`` is 0 is refused with
+ERROR and leaves CTRL unchanged, so the block never decides from tables that
+were not written since the AHB reset. A write of 0 to ``CTRL.enable`` is always
+performed. The flags are not defined before the first AHB reset after power-up
+or scan, so you must apply ``hresetn`` after either one before you load the
+tables (see :doc:`integration` for the sequence).
+
+An OKAY response has no wait state, with two exceptions. A transfer whose
+address phase is sampled in the last two cycles of an AHB reset is held until
+the reset ends (see :doc:`spec`, Resets). A write of 8, 16 or 32 bits that
+includes byte 0x00 (CTRL bit 0) and whose address phase finds
+``STATUS.loaded`` at 0 gets one wait state, because its data is needed to judge
+it. In that wait state the block reads ``ahb_hwdata[0]`` and ``loaded``. It
+then ends with OKAY if the write clears enable or if ``loaded`` has become 1,
+and with ERROR otherwise. A table write whose data phase ends at the CTRL
+write's address phase has set its flags by then, so the last table write and
+the enabling CTRL write may come back to back. An ERROR response takes two
+cycles (``ahb_hreadyout`` 0 with ``ahb_hresp`` 1, then both 1) and changes
+nothing. A transfer with ``ahb_hsize`` above 2 gets ERROR without a wait
+state, whatever ``loaded`` is.
 
 Requests that meet
 ------------------
@@ -209,7 +232,18 @@ Requests that meet
    * - case
      - outcome
    * - table write while ``STATUS.idle`` is 0
-     - ERROR, the table is unchanged
+     - ERROR, the table and the loaded flags are unchanged
+   * - ``CTRL.enable`` written 1 while ``STATUS.loaded`` is 0
+     - one wait state, then ERROR; CTRL is unchanged and no request is
+       raised
+   * - ``CTRL.enable`` written 0 while ``STATUS.loaded`` is 0
+     - one wait state, then OKAY; CTRL is written
+   * - last missing table entry written, and ``CTRL.enable`` written 1 in the
+       next transfer (back to back)
+     - the table write completes with OKAY and sets ``loaded``; the CTRL write
+       gets one wait state and completes with OKAY, and enable is set
+   * - ``CTRL.enable`` written 1 while ``STATUS.loaded`` is 1
+     - OKAY without wait state, as in release 1.0
    * - table read at any time, also while the core copies the tables
      - OKAY with the register contents, which are static while busy
    * - access to 0x08 to 0x0F or 0x40 to 0xFF
@@ -218,7 +252,8 @@ Requests that meet
      - ERROR
    * - write to STATUS
      - OKAY, ignored
-   * - ``CTRL.enable`` written 1 while busy from an earlier stream
+   * - ``CTRL.enable`` written 1 while busy from an earlier stream, with
+       ``STATUS.loaded`` at 1 (with ``loaded`` at 0 the row above applies)
      - the request waits until the core has drained and dropped its
        acknowledge; ``STATUS.idle`` stays 0 meanwhile
    * - ``CTRL.enable`` cleared during the table copy
@@ -230,10 +265,11 @@ Requests that meet
    * - access whose address phase is sampled in the first or second cycle
        after ``hresetn`` rises, while the internal reset is still asserted
      - held with ``ahb_hreadyout`` at 0 until the internal reset has ended,
-       then decoded: a CTRL write is performed, a read of CTRL returns 0, a
-       table write gets ERROR while the core has not yet dropped its
-       acknowledge and is performed once it has; from the third cycle on,
-       accesses behave as usual
+       then decoded: the reset has cleared every loaded flag, so a CTRL write
+       of enable 1 gets ERROR and one of enable 0 is performed; a read of CTRL
+       returns 0; a table write gets ERROR while the core has not yet dropped
+       its acknowledge, and is performed and sets its flags once it has; from
+       the third cycle on, accesses behave as usual
    * - ``west_in_valid`` high in the first cycle after ``rst_n`` rises
      - not accepted; ``west_in_ready`` rises only after the tables have been
        copied
@@ -243,6 +279,7 @@ Requests that meet
        in flight is dropped; with enable still 1 a new stream starts after the
        reset
    * - ``hresetn`` asserted in mid-traffic
-     - CTRL reads 0 and the tables keep their contents; the core drains the
-       complete blocks as after a disable; ``STATUS.idle`` becomes 1 only
-       after that
+     - CTRL reads 0, ``STATUS.loaded`` reads 0 and the tables keep their
+       contents; the core drains the complete blocks as after a disable;
+       ``STATUS.idle`` becomes 1 only after that; enable is refused until all
+       48 entries have been written again

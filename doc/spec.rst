@@ -124,7 +124,9 @@ Tables
 The three tables (E, F1 and F2) hold 16 entries each. They live in the AHB
 register block and are copied into a local copy in every decoder unit each
 time you enable the block. You can read them at any time, and you can write
-them only while the block is idle.
+them only while the block is idle. Each entry has a loaded flag, and the block
+can be enabled only once every entry has been written since the last AHB reset
+(see Table loading).
 
 Throughput
 ----------
@@ -330,8 +332,9 @@ acknowledge. Busy clears only after enable is 0 and the acknowledge has fallen.
      - the synchronized acknowledge is 0 (to idle)
 
 Busy is 1 in every state but idle, and also while enable is 1. ``STATUS.idle``
-is the inverse of busy. A table write while busy completes with an ERROR
-response and changes nothing. A request is never raised while the acknowledge
+is the inverse of busy. A table write is judged against busy as it stands
+after the edge that samples its address phase, and if busy is 1 there it
+completes with an ERROR response and changes nothing. A request is never raised while the acknowledge
 of the previous one is still high, so writing enable 0 and then 1 during a
 drain starts the new stream only after the drain ends.
 
@@ -378,14 +381,73 @@ state within those three cycles, before a block can be complete (a block needs
 128 samples, and at most 18 arrive), so no decision comes from that stream.
 The next enable copies all 48 entries again.
 
+Table loading
+~~~~~~~~~~~~~
+
 The entries are undefined after power-up and after a scan shift. An AHB reset
-can also cut a sequence of table writes, and a write whose data phase ends at
-the first edge of the internal reset is still performed with whatever
-``ahb_hwdata`` holds, which is undefined if the master is reset too. Every entry
-must therefore be written after power-up, after scan and after every AHB reset,
-before the next enable. Without that, the handshake, ``STATUS``,
-``west_in_ready`` and both decision valids behave as usual, and only the
-decided symbols are undefined.
+can also cut a sequence of table writes: a write whose data phase ends after
+``hresetn`` is sampled low and up to the first edge of the internal reset is
+still performed with whatever ``ahb_hwdata`` holds, which is undefined if the
+master is reset too. Every entry must therefore be written after power-up,
+after scan and after every AHB reset, before the next enable. The block
+enforces this after every AHB reset. After power-up and after scan the flags
+themselves are undefined, so ``hresetn`` must be applied before the tables are
+loaded.
+
+Each of the 48 entries has a loaded flag, a register with the synchronous AHB
+reset that is clocked by ``hclk`` directly, not through the table clock gate,
+so the reset reaches it in every cycle. The flags change as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - flags
+   * - internal AHB reset asserted
+     - all cleared, also at an edge where a table write completes
+   * - OKAY table write completes
+     - the flag of every entry whose byte is written is set (1, 2 or 4 flags
+       for a byte, halfword or word)
+   * - table write refused with ERROR
+     - unchanged
+   * - scan shift
+     - hold shifted data, undefined until the next AHB reset
+
+``STATUS.loaded`` is the AND of the 48 flags. It is read combinationally in the
+data phase of a STATUS read, so a read right after the last table write
+returns 1.
+
+A write of 8, 16 or 32 bits to CTRL that includes byte 0 (address 0x00) is
+judged in its data phase when ``loaded`` is 0 at its address phase. A larger
+size gets ERROR without a wait state, as at any other address. The block drives one wait
+state (``ahb_hreadyout`` 0, ``ahb_hresp`` 0), samples ``ahb_hwdata[0]`` and
+``loaded`` at the end of it, and then answers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ahb_hwdata[0]``
+     - ``loaded`` in the wait state
+     - response
+   * - 0
+     - any
+     - OKAY, CTRL written
+   * - 1
+     - 1
+     - OKAY, CTRL written, the request rises
+   * - 1
+     - 0
+     - ERROR, CTRL unchanged
+
+The flags are set at the edge that ends the table write's data phase, which is
+also the address phase of the next transfer. An enabling CTRL write right after
+the last table write therefore waits one cycle and is performed. When
+``loaded`` is already 1 at the address phase, a CTRL write has no wait state.
+Enable can be 1 only while ``loaded`` is 1, because the AHB reset clears both
+and enable is set only through this check, so a disable always finds the
+entries that were copied at the enable. Without the check, an enable after an
+AHB reset would copy undefined or cut entries, and only the decided symbols
+would show it.
 
 Clocks
 ------
@@ -439,30 +501,40 @@ flop, so these outputs change only after a rising edge of ``clk``.
        the reset ends, the core copies the tables again and starts a new stream.
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - clears ``CTRL.enable`` and sets busy, and leaves the table entries as
-       they are. The core sees the request fall, drains as after a disable and
-       drops its acknowledge, and only then does busy clear.
+     - clears ``CTRL.enable`` and every loaded flag and sets busy, and leaves
+       the table entries as they are. The core sees the request fall, drains
+       as after a disable and drops its acknowledge, and only then does busy
+       clear.
 
-The minimum length is the two synchronizer stages plus two cycles of internal
-reset. The acknowledge synchronizer in the hclk domain is not reset, so it
-refills during an AHB reset of minimum length.
+The internal reset is asserted for as many edges as the reset port is sampled
+low, two edges later. The minimum length of four edges lets the two stages of
+the acknowledge synchronizer, which are not reset, refill while the internal
+reset still holds the handshake in its drop state.
 
 ``hresetn`` reaches nothing but its reset synchronizer, so no output changes
 off an ``hclk`` edge. ``ahb_hreadyout`` comes from a flop that the internal
-reset sets, so it is 1 from the third ``hclk`` edge at which ``hresetn`` is
-low. The internal reset ends two edges after ``hresetn`` is sampled high. A
+reset sets at every edge that samples no transfer, so it is 1 from the third
+``hclk`` edge at which ``hresetn`` is low. An edge in reset that samples a
+transfer (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` all 1) clears it
+instead. The internal reset ends two edges after ``hresetn`` is sampled high. A
 transfer whose address phase is sampled in that window is not taken in reset.
 The block holds it with ``ahb_hreadyout`` at 0 and decodes it at the first edge
-after the reset, against the registers' state after reset: a CTRL write is
-performed, a read of CTRL returns 0, and a table write is refused with ERROR
-while busy is 1, that is, until the core has dropped its acknowledge. If the
-acknowledge was already low, busy clears at that edge and the table write is
-performed. The data phase
+without reset (the sixth edge after ``hresetn`` is first sampled low, for a
+reset of minimum length), against the registers' state after reset. Every
+loaded flag is then clear, so a CTRL write of enable 1 is refused with ERROR
+and one of enable 0 is performed. For a CTRL write, ``ahb_hwdata[0]`` is
+sampled at that same edge, so the hold takes the place of the wait state of
+Table loading and adds none. A read of CTRL returns 0, and a table write is refused with
+ERROR while busy is 1, that is, until the core has dropped its acknowledge. If
+the acknowledge was already low, busy clears at that edge and the table write
+is performed and sets its flags. The data phase
 therefore has one or two wait states, and no access is lost. The master must
 keep HTRANS at IDLE while ``hresetn`` is low, as AHB-Lite requires, so only
 the last two edges of the internal reset can sample a transfer. The
-address-phase flops are not reset; in reset they sample every cycle, so the
-idle master clears them.
+address-phase flops are not reset. In reset they sample at every edge at which
+no transfer is held, so the idle master clears them, and they keep a held
+transfer's address phase while ``ahb_hreadyout`` is 0, as at any other
+time.
 
 Scan and clock gating
 ---------------------
@@ -473,7 +545,9 @@ by location after global placement into eight chains: seven for the ``clk``
 domain and one for the ``hclk`` domain, each chain in one clock domain. SDFHx1
 has only an inverted output, so every chain inverts at each flop.
 ``scan_en`` opens every clock gate through its test enable and holds the
-internal resets inactive.
+internal resets inactive. The loaded flags are scan flops on the ``hclk``
+chain, so after a scan shift they hold shifted data, and ``hresetn`` must be
+applied before the tables are loaded.
 
 Clock gates are ICGx1 cells behind ``mlse_clock_gate``: one per decoder unit
 for its datapath while it is idle, one per unit for its local tables, and one
