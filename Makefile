@@ -215,9 +215,10 @@ $(ECO_FINAL_DIR)/region.png: $(ECO_FINAL_DEF) $(ECO_DIR)/patch.json flow/eco_ima
 	QT_QPA_PLATFORM=offscreen IN=$(ECO_FINAL_DEF) OUT=$@ MATCH="$(ECO)_* $(ECO_IMAGE_MATCH)" openroad -exit -no_init flow/eco_image.tcl
 
 # Sign-off of the ECO and the project's own checks on it
+# ECO_SIGNOFF_ARGS passes options to the ECO's sign-off alone, such as --record.
 eco-signoff: $(ECO_FINAL_DB) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 	$(MAKE) eco-checks
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(ECO_SIGNOFF_ARGS)
 
 eco-checks: $(ECO_VIEWS_DIR)/stamp $(ECO_FINAL_DIR)/$(DESIGN).png $(ECO_FINAL_DIR)/region.png
 	scripts/check_views --views $(ECO_VIEWS_DIR) --def $(ECO_FINAL_DEF) --gds $(ECO_FINAL_GDS)
@@ -264,7 +265,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function
 
 # Continuous integration
-CI_STEPS := tools-check function model-cases xcheck registers unit scan-cases place check check-cases scan equiv early
+CI_STEPS := tools-check function eco-bench model-cases xcheck registers unit scan-cases place check check-cases scan equiv early
 
 ci-steps:
 	@echo $(CI_STEPS)
