@@ -18,3 +18,22 @@ mlse,setup_slack_ns,0.052601
 mlse,synth_cells,64510
 mlse,timed_endpoints,47101
 mlse,wire_length_um,435454
+mlse_eco1,bench_cycles,5158
+mlse_eco1,bench_latency_first_max_cycles,981
+mlse_eco1,bench_latency_max_cycles,996
+mlse_eco1,bench_steady_end_ns,1369.9
+mlse_eco1,bench_steady_start_ns,801
+mlse_eco1,bench_symbols_per_cycle_per_unit,0.75
+mlse_eco1,cell_area_um2,10595.8
+mlse_eco1,core_area_um2,26685.3
+mlse_eco1,die_area_um2,28441.9
+mlse_eco1,excepted_endpoints,48
+mlse_eco1,exceptions,22
+mlse_eco1,hold_slack_ns,0.015838
+mlse_eco1,max_delays_ns,1.111
+mlse_eco1,period_ns,1.111
+mlse_eco1,power_mw,55.1909
+mlse_eco1,setup_slack_ns,0.052601
+mlse_eco1,synth_cells,64491
+mlse_eco1,timed_endpoints,47293
+mlse_eco1,wire_length_um,437720
