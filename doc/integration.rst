@@ -15,6 +15,57 @@ that run 7 did not measure say where they come from. The kit's SRAM has a
 timing view for the typical corner only and an empty layout. Every figure that
 rests on them is marked as an estimate.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on the
+routed 1.0 database: each of the 48 table entries has a loaded flag, and the
+block refuses an enable until every entry has been written since the last AHB
+reset. Ports, pins, outline, macros and the placement of every 1.0 cell are
+unchanged, so a lane floorplan built for 1.0 takes 1.1 as it is. Take the
+hand-off views of 1.1 from ``build/eco1/`` (see :doc:`release`).
+
+What software sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - change
+   * - ``STATUS`` bit 2 ``loaded``
+     - 1 when every table entry has been written by an OKAY write since the
+       last AHB reset, 0 after an AHB reset
+   * - ``CTRL.enable``
+     - a write of 1 while ``loaded`` is 0 ends with ERROR and leaves ``CTRL``
+       at 0; a write of 0 is always performed. A write to ``CTRL`` byte 0
+       that finds ``loaded`` at 0 has one wait state.
+
+Bring the block up in this order after power-up, after a scan session and
+after every AHB reset:
+
+#. Hold ``scan_en`` at 0, and assert ``hresetn`` (and ``rst_n`` after
+   power-up or scan) for at least 4 cycles of its clock. After power-up and
+   scan the loaded flags are undefined until this reset clears them.
+#. Wait until ``STATUS.idle`` reads 1. After an AHB reset in mid-traffic the
+   core first drains, and table writes get ERROR meanwhile.
+#. Write all 48 entries (12 words, or any mix of bytes and halfwords that
+   covers every byte from 0x10 to 0x3F), and check that each write ends with
+   OKAY.
+#. Read ``STATUS.loaded``, which must be 1, and write ``CTRL.enable`` = 1.
+   The enable may also follow the last table write directly.
+
+An enable that ends with ERROR means that an entry was not written since the
+last AHB reset: write the tables again. Release 1.0 accepted such an enable
+and decided from undefined entries.
+
+The 1.0 database has no spare cells, so no change to it can be made in the
+metal layers alone. The ECO added 320 cells (the 48 flags and their logic, four
+clock leaf buffers and twelve repair buffers) on free sites beside the AHB
+register logic along the south edge, removed 28 gates of the replaced logic,
+and routed the touched nets again. The ``hclk`` scan chain grew from 404 to 452
+flops. Figures in the rest of this page are those of release 1.0 unless they
+say otherwise. Sign-off of the ECO (run 9) is summed up in :doc:`release`.
+
 Outline
 -------
 
@@ -276,9 +327,11 @@ interface requires of the AHB reset, and keep ``ahb_htrans`` at IDLE while
        access is lost. From the third cycle on
        every transfer behaves as usual.
 
-A transfer held in this way sees the registers as the reset left them. A
-``CTRL`` write is performed, a read of ``CTRL`` returns 0, and a table write
-gets ERROR, because busy stays 1 until the core has dropped its acknowledge.
+A transfer held in this way sees the registers as the reset left them. In
+release 1.1 the reset has cleared every loaded flag, so a ``CTRL`` write of
+enable 1 gets ERROR and one of enable 0 is performed. A read of ``CTRL``
+returns 0, and a table write gets ERROR, because busy stays 1 until the core
+has dropped its acknowledge.
 
 The table entries have no reset. Their state after each event is listed
 below.
@@ -300,9 +353,9 @@ below.
 
 Because an AHB reset can cut a sequence of table writes, write all 48 entries
 after power-up, after scan and after every AHB reset, before the next enable.
-Without that, the handshake, ``STATUS``, ``west_in_ready`` and both decision
-valids behave as usual, and only the decided symbols are undefined. The
-specification (section Resets) gives the full behaviour.
+Release 1.1 refuses the enable until that is done (see Release 1.1 above).
+The specification (sections Table loading and Resets) gives the full
+behaviour.
 
 Bus
 ---
@@ -509,7 +562,8 @@ Drive ``scan_en`` to 0 in functional operation. At 1 it opens every clock gate
 and holds both internal resets inactive. Both modes hold ``scan_en``
 constant, so no path from it is timed, and you must change it only while both
 clocks are stopped. After a scan session, drive ``scan_en`` to 0, apply both
-resets and write the tables.
+resets and write the tables. In release 1.1 the ``hclk`` chain (chain 7) holds
+452 flops, the 48 loaded flags included.
 
 Estimates
 ---------

@@ -1,13 +1,79 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of IRURTZUN-MLSE is commit ``df05afd``, tagged ``v1.0``. It is
+Release 1.1
+-----------
+
+Release 1.1 of IRURTZUN-MLSE is commit ``d64c420``, whose build inputs are those of ``54bea40``. It is release 1.0 with
+one functional change, made as an ECO on the routed 1.0 database: a loaded
+flag for each of the 48 table entries, read as ``STATUS`` bit 2, and an enable
+that ends with ERROR until every entry has been written since the last AHB
+reset. :doc:`integration` gives the software sequence.
+
+The locked sources of release 1.0 are unchanged, and ``make`` still builds the
+1.0 database from them. The change is the patch ``eco/loaded_flags.patch``
+(``rtl/mlse_regs.sv``, the top-level bench, the four-state reset bench and the
+register unit bench), which ``make`` applies to a copy under ``build/eco1/src``.
+The ECO stage (``flow/eco.tcl``) brings the changed logic into the 1.0
+database, and release 1.0's finishing and view stages write the 1.1 files from
+the result. The 1.0 database has no spare cells, so a change in the metal
+layers alone was not possible.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view of release 1.1
+     - file
+   * - GDS (standard cells merged, SRAM cells empty)
+     - ``build/eco1/final/mlse.gds``
+   * - LEF abstract
+     - ``build/eco1/views/mlse.lef``
+   * - Liberty at SS and FF, one corner a session
+     - ``build/eco1/views/mlse_ss.lib``, ``build/eco1/views/mlse_ff.lib``
+   * - netlist
+     - ``build/eco1/views/mlse.v``
+   * - SPEF
+     - ``build/eco1/views/mlse.spef``
+   * - SDC of both modes
+     - ``build/eco1/views/func.sdc``, ``build/eco1/views/shift.sdc``
+
+Ports, pins, pin order and outline are those of release 1.0 (sign-off's
+frozen check), and the pin sections of the two LEF abstracts are identical.
+
+Run 10 cloned commit ``54bea40`` into an empty folder and ran ``make signoff
+THREADS=8 ECO_SIGNOFF_ARGS=--record``. It rebuilt release 1.0 and signed it
+off against the record of run 8, then built the ECO, ran the project's own
+checks on it and signed it off, in 71 minutes in all:
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 28 changes
+           note: clock_tree: frozen.except allows 52 changes
+   PASS  goals        6 of 6 items passed
+   SIGNOFF PASS mlse_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO added 320 cells and removed 28, moved none and rerouted 563 nets.
+Setup slack stays +52.6 ps at SS and hold slack +15.8 ps at FF, the figures of
+release 1.0. That run wrote the ECO's figures into ``runs/signoff.csv``, which
+commit ``d64c420`` holds. Run 11 signed the ECO off again on commit ``d64c420``, in the working
+tree with the same ECO database, and ended ``PASS record 21 of 21 items
+passed`` and ``SIGNOFF PASS mlse_eco1: 30 passed``. CI (``.ci/run``, 14 steps with the
+patched bench) passed on ``54bea40`` in another empty folder with an empty
+``HOME`` in 18.5 minutes, beside the release run. ``runs/008_eco.rst``
+records runs 9 to 11.
+
+Release 1.0
+-----------
+
+Release 1.0 of IRURTZUN-MLSE is commit ``df05afd``. It is
 the block at six decoder units, signed off at its targets and handed to lane
 integration. Check it out and run ``make signoff`` to rebuild every result
 below from the repository and the installed tools.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +122,7 @@ The hand-off views are built, not committed. ``make signoff`` writes them:
 and ``make signoff`` runs it.
 
 Sign-off
---------
+~~~~~~~~
 
 Run 8 checked out commit ``df05afd`` into an empty folder and ran
 ``make signoff THREADS=8``. It rebuilt every stage from synthesis in 24
@@ -79,4 +145,4 @@ run.
 Open items
 ----------
 
-The README lists what is open at this release.
+The README lists what is open at release 1.1.

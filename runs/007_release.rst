@@ -1,7 +1,7 @@
 Run 8: release 1.0
 ==================
 
-Run 8 is the release run. Commit df05afd, tagged ``v1.0``, was cloned into an
+Run 8 is the release run. Commit df05afd was cloned into an
 empty folder with an empty build folder, and ``make signoff THREADS=8`` rebuilt
 every stage from synthesis, the hand-off views, the picture, the project's own
 checks and the whole sign-off in 1,427 s (24 minutes):

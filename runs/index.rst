@@ -99,3 +99,33 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 13,174
      - :doc:`007_release`
+   * - 9
+     - 05ba8d1
+     - ECO of release 1.1 on run 7's database, sign-off (all but record passed)
+     - +52.6
+     - 0
+     - +15.8 (FF)
+     - 0
+     - 0
+     - 13,212
+     - :doc:`008_eco`
+   * - 10
+     - 54bea40
+     - release 1.0 and the ECO from a clean checkout, SIGNOFF PASS for both (release 1.1)
+     - +52.6
+     - 0
+     - +15.8 (FF)
+     - 0
+     - 0
+     - 13,212
+     - :doc:`008_eco`
+   * - 11
+     - d64c420
+     - ECO sign-off with its record compared, SIGNOFF PASS
+     - +52.6
+     - 0
+     - +15.8 (FF)
+     - 0
+     - 0
+     - 13,212
+     - :doc:`008_eco`
