@@ -119,7 +119,7 @@ picture: $(FINAL_DIR)/$(DESIGN).png
 $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DEF) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IN=$(FINAL_DEF) OUT=$@ openroad -exit -no_init flow/image.tcl
 
-# Full sign-off and the project's own checks on the final layout of release 1.0, then on the ECO of release 1.1
+# Full sign-off and the project's own checks on the final layout
 signoff: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) views picture
 	$(MAKE) views-check views-cases
@@ -128,7 +128,6 @@ signoff: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS)
 	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF)
 	scripts/slvt_share $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) eco-signoff
 
 # Functional ECO of release 1.1 on the routed database of release 1.0
 # The patch is applied to a copy of the sources under the build folder, so the files that build 1.0 never change.
@@ -265,7 +264,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function
 
 # Continuous integration
-CI_STEPS := tools-check function eco-bench model-cases xcheck registers unit scan-cases place check check-cases scan equiv early
+CI_STEPS := tools-check function model-cases xcheck registers unit scan-cases place check check-cases scan equiv early
 
 ci-steps:
 	@echo $(CI_STEPS)

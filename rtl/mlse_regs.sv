@@ -55,6 +55,10 @@ module mlse_regs
   logic       table_write;
   logic [TABLE_ENTRIES-1:0] entry_write;
   logic       table_clk;
+  logic [TABLE_ENTRIES-1:0] entry_loaded;
+  logic       loaded;
+  logic       enable_check;
+  logic       enable_refused;
 
   logic       enable;
   logic       enable_next;
@@ -98,9 +102,14 @@ module mlse_regs
   // it stands in their data phase
   assign phase_error = ahb_hsel && ahb_htrans[1] && access_error(ahb_haddr, ahb_hsize, ahb_hwrite, busy_next);
 
-  // Judge a held transfer once the reset has ended
+  // Hold a write to CTRL byte 0 while the tables are not loaded
+  // Its data is known only in the data phase, so it gets one wait state and is judged there.
+  assign enable_check = ahb_hsel && ahb_htrans[1] && ahb_hwrite && ahb_haddr == 8'h00 && !loaded;
+
+  // Judge a held transfer once the reset or the wait has ended
   assign held = !ready_q && !resp_q;
-  assign held_error = access_error(access_addr, access_size, access_write, busy_next);
+  assign enable_refused = access_write && access_addr == 8'h00 && ahb_hwdata[0] && !loaded;
+  assign held_error = access_error(access_addr, access_size, access_write, busy_next) || enable_refused;
 
   // Note a transfer sampled in reset
   // The master is idle while hresetn is low, so a transfer can come only at the last two edges of the internal
@@ -127,7 +136,7 @@ module mlse_regs
       ready_q <= !held_error;
       resp_q <= held_error;
     end else if (ahb_hready) begin
-      ready_q <= !phase_error;
+      ready_q <= !phase_error && !enable_check;
       resp_q <= phase_error;
     end else if (resp_q) begin
       ready_q <= 1'b1;
@@ -242,6 +251,17 @@ module mlse_regs
     end
   end
 
+  // Note which entries have been written since the AHB reset
+  always_ff @(posedge hclk) begin
+    if (hrst) begin
+      entry_loaded <= '0;
+    end else begin
+      entry_loaded <= entry_loaded | entry_write;
+    end
+  end
+
+  assign loaded = &entry_loaded;
+
   // Read back, with the words below the tables at zero so that every index is defined
   for (genvar w = 0; w < 16; w++) begin : g_table_word
     if (w < TABLE_FIRST_WORD) begin : g_below
@@ -260,6 +280,7 @@ module mlse_regs
     end else if (access_addr[7:2] == STATUS_WORD) begin
       ahb_hrdata[0] = !busy;
       ahb_hrdata[1] = ack_sync;
+      ahb_hrdata[2] = loaded;
       ahb_hrdata[11:8] = 4'(NUM_UNITS);
     end
   end

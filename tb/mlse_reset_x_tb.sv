@@ -230,19 +230,16 @@ module mlse_reset_x_tb;
     end
   end
 
-  // Read CTRL once after an idle stretch
-  // Every bus field but HSEL and HTRANS stays unknown while idle, which the slave must ignore.
-  initial begin
-    wait (ahb_released);
-    repeat (IDLE_BEFORE_READ) @(negedge hclk);
+  // Read one register with a single zero-wait OKAY transfer
+  task automatic read_register(input logic [7:0] addr, input string name, output logic [31:0] data);
     ahb_hsel = 1'b1;
-    ahb_haddr = 8'h00;
+    ahb_haddr = addr;
     ahb_htrans = 2'b10;
     ahb_hwrite = 1'b0;
     ahb_hsize = 3'd2;
     @(posedge hclk);
     if (ahb_hreadyout !== 1'b1) begin
-      report_error($sformatf("CTRL read address phase not taken (hreadyout %b)", ahb_hreadyout));
+      report_error($sformatf("%s read address phase not taken (hreadyout %b)", name, ahb_hreadyout));
     end
     @(negedge hclk);
     ahb_hsel = 1'b0;
@@ -251,13 +248,28 @@ module mlse_reset_x_tb;
     ahb_hwrite = 1'bx;
     ahb_hsize = 'x;
     if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
-      report_error($sformatf("CTRL read response is hreadyout %b hresp %b, not a zero-wait OKAY",
-                             ahb_hreadyout, ahb_hresp));
+      report_error($sformatf("%s read response is hreadyout %b hresp %b, not a zero-wait OKAY",
+                             name, ahb_hreadyout, ahb_hresp));
     end
-    if (ahb_hrdata !== 32'h0000_0000) begin
-      report_error($sformatf("CTRL read data is %h, not 0 after reset", ahb_hrdata));
+    data = ahb_hrdata;
+    $display("[%0t] reset_x: %s read %h, hresp %b", $realtime, name, ahb_hrdata, ahb_hresp);
+  endtask
+
+  // Read CTRL and STATUS once after an idle stretch
+  // Every bus field but HSEL and HTRANS stays unknown while idle, which the slave must ignore. The loaded flags
+  // start unknown and only the AHB reset clears them, so STATUS.loaded must read a known 0.
+  initial begin
+    logic [31:0] data;
+    wait (ahb_released);
+    repeat (IDLE_BEFORE_READ) @(negedge hclk);
+    read_register(8'h00, "CTRL", data);
+    if (data !== 32'h0000_0000) begin
+      report_error($sformatf("CTRL read data is %h, not 0 after reset", data));
     end
-    $display("[%0t] reset_x: CTRL read %h, hresp %b", $realtime, ahb_hrdata, ahb_hresp);
+    read_register(8'h04, "STATUS", data);
+    if (data[2] !== 1'b0) begin
+      report_error($sformatf("STATUS.loaded is %b, not 0 after reset (STATUS %h)", data[2], data));
+    end
     read_done = 1'b1;
   end
 

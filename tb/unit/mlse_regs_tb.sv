@@ -290,11 +290,14 @@ module mlse_regs_tb;
   logic                  m_req = 1'b0;
   logic [1:0]            m_ack_pipe = '0;
   logic [ENTRY_BITS-1:0] mirror = '0;
+  logic [TABLE_ENTRIES-1:0] m_flags = '0;
   logic                  m_ack_sync;
   logic                  m_busy;
+  logic                  m_loaded;
 
   assign m_ack_sync = m_ack_pipe[1];
   assign m_busy = m_enable || m_state != M_IDLE;
+  assign m_loaded = &m_flags;
 
   function automatic bit byte_mapped(int address);
     return address < 8 || (address >= 16 && address < 64);
@@ -328,7 +331,7 @@ module mlse_regs_tb;
       return {31'b0, m_enable};
     end
     if (word == 1) begin
-      return STATUS_FIXED | {30'b0, m_ack_sync, !m_busy};
+      return STATUS_FIXED | {29'b0, m_loaded, m_ack_sync, !m_busy};
     end
     return mirror[32*(word - 4) +: 32];
   endfunction
@@ -339,9 +342,11 @@ module mlse_regs_tb;
   bit        result_error[int];
   bit [31:0] result_data[int];
   int        result_waits[int];
+  bit        result_reset_edge[int];
   int        next_id = 0;
 
   bit        bus_reset = 1'b1;
+  bit        pin_reset = 1'b0;
   bit        checking = 1'b0;
   int        start_delay = 0;
   int        idle_percent = 0;
@@ -355,6 +360,8 @@ module mlse_regs_tb;
   int        error_waits;
   bit        response_started;
   bit        start_busy;
+  bit        start_loaded;
+  bit        judged;
   int        other_left = 0;
 
   int        ok_table_writes = 0;
@@ -362,9 +369,9 @@ module mlse_regs_tb;
   int        dut_table_writes = 0;
   int        dut_ctrl_writes = 0;
 
-  // Count the writes the slave performs
+  // Count the writes the slave performs, also one that completes at the first edge of the reset
   always @(posedge hclk) begin
-    if (!hrst && dut.table_write) begin
+    if ((!hrst || !hrst_acted) && dut.table_write) begin
       dut_table_writes++;
     end
     if ((!hrst || hresetn) && dut.ctrl_write) begin
@@ -383,6 +390,7 @@ module mlse_regs_tb;
   always @(posedge hclk) begin
     bit                    enable_next;
     logic [ENTRY_BITS-1:0] mirror_next;
+    logic [TABLE_ENTRIES-1:0] flags_next;
     model_state_t          state_next;
     bit                    expect_error;
     bit                    ok_write;
@@ -391,6 +399,7 @@ module mlse_regs_tb;
     enable_next = m_enable;
     ctrl_written = 1'b0;
     mirror_next = mirror;
+    flags_next = m_flags;
 
     // Check every cycle once the first reset has acted
     if (!hresetn && hrst && hrst_acted) begin
@@ -401,7 +410,8 @@ module mlse_regs_tb;
       check(tables === mirror, "tables differ from the model");
     end
 
-    hresetn <= !bus_reset;
+    // A pin reset leaves the master running, as a master outside the AHB reset domain would
+    hresetn <= !bus_reset && !pin_reset;
 
     if (bus_reset) begin
       addr_busy = 1'b0;
@@ -416,12 +426,15 @@ module mlse_regs_tb;
       if (data_busy && data_t.ours && !response_started && (ahb_hreadyout || ahb_hresp)) begin
         response_started = 1'b1;
         start_busy = m_busy;
+        start_loaded = m_loaded;
       end
 
       // Finish or hold the data phase
       if (data_busy && ahb_hready) begin
         if (data_t.ours) begin
-          expect_error = static_error(data_t.addr, data_t.size) || (is_table(data_t.addr) && data_t.write && start_busy);
+          // A CTRL write that found loaded at 0 is judged after one wait state: enable 1 needs loaded by then
+          expect_error = static_error(data_t.addr, data_t.size) || (is_table(data_t.addr) && data_t.write && start_busy)
+                      || (judged && ahb_hwdata[0] && !start_loaded);
           check(ahb_hresp === expect_error,
                 $sformatf("transfer %0d at 0x%02x size %0d write %0d: response %0d, expected %0d",
                           data_t.id, data_t.addr, data_t.size, data_t.write, ahb_hresp, expect_error));
@@ -430,8 +443,10 @@ module mlse_regs_tb;
           end else begin
             check(error_waits == 0, $sformatf("transfer %0d: OKAY after an ERROR cycle", data_t.id));
           end
-          if (!data_t.allow_waits) begin
-            check(plain_waits == 0, $sformatf("transfer %0d: %0d wait states", data_t.id, plain_waits));
+          // The specification judges byte, halfword and word writes; an oversized one may take the wait state
+          if (!data_t.allow_waits && !(judged && data_t.size > 3'd2)) begin
+            check(plain_waits == int'(judged), $sformatf("transfer %0d at 0x%02x: %0d wait states, expected %0d",
+                                                         data_t.id, data_t.addr, plain_waits, int'(judged)));
           end
           if (!expect_error && !data_t.write) begin
             check(ahb_hrdata === expected_word(data_t.addr),
@@ -448,9 +463,11 @@ module mlse_regs_tb;
             ok_table_writes++;
             for (int b = int'(data_t.addr); b < int'(data_t.addr) + (1 << data_t.size); b++) begin
               mirror_next[8*(b - 16) +: 8] = ahb_hwdata[8*(b % 4) +: 8];
+              flags_next[b - 16] = 1'b1;
             end
           end
           result_error[data_t.id] = ahb_hresp;
+          result_reset_edge[data_t.id] = hrst && !hrst_acted;
           result_data[data_t.id] = ahb_hrdata;
           result_waits[data_t.id] = plain_waits;
         end
@@ -474,6 +491,7 @@ module mlse_regs_tb;
         plain_waits = 0;
         error_waits = 0;
         response_started = 1'b0;
+        judged = addr_busy && addr_t.ours && addr_t.write && addr_t.addr == 8'h00 && !m_loaded;
         data_ours <= addr_busy && addr_t.ours;
         ahb_hwdata <= addr_busy && addr_t.write ? addr_t.wdata : $urandom;
         if (addr_busy && !addr_t.ours) begin
@@ -531,11 +549,13 @@ module mlse_regs_tb;
       m_enable <= ctrl_written ? enable_next : 1'b0;
       m_req <= 1'b0;
       mirror <= mirror_next;
+      m_flags <= '0;
     end else begin
       m_state <= state_next;
       m_enable <= enable_next;
       m_req <= state_next == M_REQ || state_next == M_ACK;
       mirror <= mirror_next;
+      m_flags <= flags_next;
     end
   end
 
@@ -673,27 +693,186 @@ module mlse_regs_tb;
     end
   endtask
 
-  task automatic test_first_cycle_ctrl();
+  // The reset has cleared every loaded flag, so a held enable is refused and a held disable performed
+  task automatic test_first_cycle_ctrl(input int delay, input bit enable);
     int id_enable;
     bit [31:0] value;
     bit error;
 
-    $display("%t test: CTRL.enable written in the first cycle after hresetn rises", $realtime);
+    $display("%t test: CTRL.enable written %0d in cycle %0d after hresetn rises", $realtime, enable, delay + 1);
     wait_queue_empty();
     @(negedge hclk);
     bus_reset = 1'b1;
     repeat (4) begin
       @(negedge hclk);
     end
-    issue(1'b1, 1'b1, 8'h00, 3'd2, 32'h1, id_enable);
+    issue(1'b1, 1'b1, 8'h00, 3'd2, 32'(enable), id_enable);
     queue[0].allow_waits = 1'b1;
+    idle_percent = 0;
+    start_delay = delay;
     bus_reset = 1'b0;
     wait_done(id_enable);
+    check(result_error[id_enable] == enable,
+          $sformatf("held CTRL write of enable %0d: response %0d", enable, result_error[id_enable]));
     read_reg(8'h00, 3'd2, value, error);
-    check(value == 32'h1, "enable written after reset lost");
+    check(value == 32'h0, "CTRL not 0 after a held CTRL write");
+    wait_idle(100);
+  endtask
+
+  // Write every entry, as words or as bytes in random order
+  task automatic load_tables(input bit as_bytes);
+    bit error;
+    int order [48];
+    int swap;
+    int entry;
+    for (int i = 0; i < 48; i++) begin
+      order[i] = i;
+    end
+    for (int i = 47; i > 0; i--) begin
+      swap = $urandom_range(0, i);
+      entry = order[i];
+      order[i] = order[swap];
+      order[swap] = entry;
+    end
+    if (as_bytes) begin
+      for (int i = 0; i < 48; i++) begin
+        write_reg(8'h10 + 8'(order[i]), 3'd0, $urandom, error);
+      end
+    end else begin
+      for (int w = 0; w < 12; w++) begin
+        write_reg(8'h10 + 8'(4 * w), 3'd2, $urandom, error);
+      end
+    end
+  endtask
+
+  task automatic expect_loaded(input bit loaded, input string where);
+    bit [31:0] status;
+    bit        error;
+    read_reg(8'h04, 3'd2, status, error);
+    check(status[2] == loaded && !error, $sformatf("%s: STATUS 0x%08x, expected loaded %0d", where, status, loaded));
+  endtask
+
+  task automatic test_loading();
+    int        id_table;
+    int        id_next;
+    int        missing;
+    bit [31:0] value;
+    bit        error;
+
+    $display("%t test: loaded set by the last of 48 entries, sizes and the enable after it", $realtime);
+    wait_idle(100);
+    reset_bus(4);
+    expect_loaded(1'b0, "after reset");
+    load_tables(1'b1);
+    expect_loaded(1'b1, "48 bytes written");
+    reset_bus(4);
+    expect_loaded(1'b0, "after reset");
+
+    // Every entry but one, a rewritten one, and the CTRL writes of each size with loaded 0
+    missing = $urandom_range(0, 47);
+    for (int i = 0; i < 48; i++) begin
+      if (i != missing) begin
+        write_reg(8'h10 + 8'(i), 3'd0, $urandom, error);
+      end
+    end
+    write_reg(8'h10 + 8'((missing + 1) % 48), 3'd0, $urandom, error);
+    expect_loaded(1'b0, "47 entries written");
+    for (int size = 0; size < 3; size++) begin
+      write_reg(8'h00, 3'(size), 32'hffff_ffff, error);
+      check(error, $sformatf("enable of size %0d accepted with loaded 0", size));
+      write_reg(8'h00, 3'(size), 32'hffff_fffe, error);
+      check(!error, $sformatf("disable of size %0d refused with loaded 0", size));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      write_reg(8'(offset), 3'd0, 32'hffff_ffff, error);
+      check(!error, $sformatf("byte write to CTRL offset %0d refused", offset));
+    end
+    read_reg(8'h00, 3'd2, value, error);
+    check(value == 32'h0 && !table_req, "refused enable changed CTRL or raised the request");
+
+    // Each entry in turn as the only one missing
+    for (int entry = 0; entry < 48; entry++) begin
+      reset_bus(4);
+      for (int w = 0; w < 12; w++) begin
+        if (w != entry / 4) begin
+          write_reg(8'h10 + 8'(4 * w), 3'd2, $urandom, error);
+        end
+      end
+      for (int i = 4 * (entry / 4); i < 4 * (entry / 4) + 4; i++) begin
+        if (i != entry) begin
+          write_reg(8'h10 + 8'(i), 3'd0, $urandom, error);
+        end
+      end
+      expect_loaded(1'b0, $sformatf("every entry but %0d", entry));
+      write_reg(8'h10 + 8'(entry), 3'd0, $urandom, error);
+      expect_loaded(1'b1, $sformatf("entry %0d written last", entry));
+    end
+    reset_bus(4);
+    for (int i = 0; i < 48; i++) begin
+      if (i != missing) begin
+        write_reg(8'h10 + 8'(i), 3'd0, $urandom, error);
+      end
+    end
+
+    // The last entry with a STATUS read at once, then again with the enable at once
+    idle_percent = 0;
+    issue(1'b1, 1'b1, 8'h10 + 8'(missing), 3'd0, $urandom, id_table);
+    issue(1'b1, 1'b0, 8'h04, 3'd2, 32'h0, id_next);
+    wait_done(id_next);
+    check(!result_error[id_table] && result_data[id_next][2], "STATUS.loaded 0 right after the last entry");
+    reset_bus(4);
+    for (int i = 0; i < 48; i++) begin
+      if (i != missing) begin
+        write_reg(8'h10 + 8'(i), 3'd0, $urandom, error);
+      end
+    end
+    issue(1'b1, 1'b1, 8'h10 + 8'(missing), 3'd0, $urandom, id_table);
+    issue(1'b1, 1'b1, 8'h00, 3'd2, 32'h1, id_next);
+    wait_done(id_next);
+    check(!result_error[id_table] && !result_error[id_next], "enable right after the last entry refused");
+    check(result_waits[id_next] == 1, $sformatf("enable right after the last entry: %0d wait states",
+                                                result_waits[id_next]));
     wait_core(CORE_RUN, 400);
     write_reg(8'h00, 3'd2, 32'h0, error);
+    wait_idle(200);
+  endtask
+
+  task automatic test_cut_write();
+    int        id;
+    int        entry;
+    bit        error;
+
+    $display("%t test: table write whose data phase ends at the first edge of the internal reset", $realtime);
     wait_idle(100);
+    load_tables(1'b0);
+    expect_loaded(1'b1, "before the cut write");
+    wait_queue_empty();
+    idle_percent = 0;
+    entry = $urandom_range(0, 47);
+
+    // hresetn falls at edge e, the address phase is sampled at e+2 and the reset first acts at e+3
+    @(negedge hclk);
+    pin_reset = 1'b1;
+    @(negedge hclk);
+    issue(1'b1, 1'b1, 8'h10 + 8'(entry), 3'd0, $urandom, id);
+    wait_done(id);
+    check(!result_error[id] && result_reset_edge[id], "table write did not end at the first edge of the reset");
+    repeat (3) begin
+      @(negedge hclk);
+    end
+    pin_reset = 1'b0;
+    @(negedge hrst);
+    @(negedge hclk);
+    wait_idle(20);
+    expect_loaded(1'b0, "after the cut write");
+    for (int i = 0; i < 48; i++) begin
+      if (i != entry) begin
+        write_reg(8'h10 + 8'(i), 3'd0, $urandom, error);
+      end
+    end
+    expect_loaded(1'b0, "every entry but the cut one");
+    write_reg(8'h10 + 8'(entry), 3'd0, $urandom, error);
+    expect_loaded(1'b1, "the cut entry rewritten");
   endtask
 
   task automatic test_reset_keeps();
@@ -768,7 +947,7 @@ module mlse_regs_tb;
     write_reg(8'h18, 3'd2, 32'h5a5a_5a5a, error);
     check(error, "table write accepted while running");
     read_reg(8'h04, 3'd2, value, error);
-    check(value == (STATUS_FIXED | 32'h2), $sformatf("STATUS while running: 0x%08x", value));
+    check(value == (STATUS_FIXED | 32'h6), $sformatf("STATUS while running: 0x%08x", value));
     write_reg(8'h00, 3'd0, 32'h0, error);
     write_reg(8'h1c, 3'd2, 32'h5a5a_5a5a, error);
     check(error, "table write accepted during the drain");
@@ -860,8 +1039,17 @@ module mlse_regs_tb;
       @(negedge hclk);
     end
     wait_idle(20);
+
+    // The refused write set no flag
+    for (int w = 0; w < 12; w++) begin
+      if (w != 8) begin
+        write_reg(8'h10 + 8'(4 * w), 3'd2, $urandom, error);
+      end
+    end
+    expect_loaded(1'b0, "every word but the refused one");
     write_reg(8'h30, 3'd2, 32'hdead_beef, error);
     check(!error, "table write refused after the drain");
+    expect_loaded(1'b1, "every word written");
     drain_cycles = 30;
   endtask
 
@@ -871,6 +1059,7 @@ module mlse_regs_tb;
 
     $display("%t test: core reset alone while acknowledged", $realtime);
     wait_idle(100);
+    load_tables(1'b0);
     write_reg(8'h00, 3'd2, 32'h1, error);
     wait_core(CORE_RUN, 400);
     copies = copies_started;
@@ -968,7 +1157,10 @@ module mlse_regs_tb;
     test_first_cycle(0, 1'b1);
     test_first_cycle(1, 1'b0);
     test_first_cycle(2, 1'b1);
-    test_first_cycle_ctrl();
+    test_first_cycle_ctrl(0, 1'b1);
+    test_first_cycle_ctrl(1, 1'b1);
+    test_first_cycle_ctrl(0, 1'b0);
+    test_first_cycle_ctrl(1, 1'b0);
     test_reset_keeps();
     test_sizes();
     test_busy_states();
@@ -976,6 +1168,8 @@ module mlse_regs_tb;
     test_reenable_in_drain();
     test_ahb_reset_acked();
     test_core_reset_acked();
+    test_loading();
+    test_cut_write();
     test_random(4000);
 
     wait_queue_empty();
