@@ -22,6 +22,22 @@ unset_case_analysis [get_ports scan_en]
 source $::env(PROJECT_ROOT)/flow/pins.tcl
 global_placement -timing_driven -routability_driven -density $density
 
+# Put each synchronizer's second stage beside its first
+# The placer pulls a reset synchronizer's second stage toward the middle of its fanout, up to 75 um from the first
+# stage. The pair must stand together for settling time, and both stages are clocked from the first stage's leaf,
+# which then stretches to the second stage and clocks it late. Legalization finds the nearest free site.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*)sync_meta(.*)$} [$inst getName] -> head tail]} continue
+  set second [$block findInst "${head}sync_q${tail}"]
+  if {$second eq "NULL"} {
+    error "place: no second stage beside [$inst getName]"
+  }
+  lassign [$inst getLocation] x y
+  $second setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  $second setPlacementStatus PLACED
+}
+
 # Repair slew, load and setup
 estimate_parasitics -placement
 buffer_ports
