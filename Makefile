@@ -91,7 +91,7 @@ $(STAMP_DIR)/finish.sha: $(ROUTE_DB)
 $(STAMP_DIR)/views.sha: $(FINAL_DB)
 
 .PHONY: all synth floorplan pdn place cts route finish views picture signoff sim lint equiv early check check-cases model-cases xcheck scan scan-cases registers \
-  views-check views-cases unit eco eco-sources eco-signoff eco-checks eco-bench \
+  views-check views-cases unit eco eco-base eco-signoff eco-checks \
   function ci ci-steps tools-check FORCE
 FORCE:
 
@@ -129,18 +129,19 @@ signoff: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS)
 	scripts/slvt_share $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
-# Functional ECO of release 1.1 on the routed database of release 1.0
-# The patch is applied to a copy of the sources under the build folder, so the files that build 1.0 never change.
-# Synthesis of the patched RTL gives the changed registers' cones, which the ECO stage brings into the 1.0 database.
-ECO := eco1
-ECO_PATCH := eco/loaded_flags.patch
+# Functional ECO on a routed base
+# ECO_BASE is a folder that holds a routed base: final/mlse.odb, final/mlse.def and the netlist synth/mlse.v that it
+# was built from. `make eco-base` fills it from this build folder, and it is never rebuilt, so the base stays as it
+# was released while the working tree's sources change. `make eco` then synthesizes the working tree's RTL and brings
+# the changed registers' cones into the base.
+ECO ?= eco
+ECO_BASE ?= build/base
+ECO_BASE_DB := $(ECO_BASE)/final/$(DESIGN).odb
+ECO_BASE_DEF := $(ECO_BASE)/final/$(DESIGN).def
+ECO_BASE_NETLIST := $(ECO_BASE)/synth/$(DESIGN).v
 ECO_DIR := build/$(ECO)
-ECO_SRC := $(ECO_DIR)/src
-ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_STAMP_DIR := $(ECO_DIR)/stamps
 ECO_LOG_DIR := $(ECO_DIR)/logs
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).v
 ECO_PATCH_TCL := $(ECO_DIR)/patch.tcl
@@ -151,14 +152,12 @@ ECO_FINAL_DEF := $(ECO_FINAL_DIR)/$(DESIGN).def
 ECO_FINAL_GDS := $(ECO_FINAL_DIR)/$(DESIGN).gds
 ECO_FINAL_NETLIST := $(ECO_FINAL_DIR)/$(DESIGN).v
 ECO_VIEWS_DIR := $(ECO_DIR)/views
-ECO_CONFIG := signoff/mlse_$(ECO).toml
-ECO_IMAGE_MATCH := u_regs.entry_loaded*
-LOCKED_SOURCES := design.json $(RTL_FILES) $(sort $(wildcard model/* models/* tb/*.sv tb/pending tb/unit/*))
+ECO_CONFIG ?= signoff/mlse_$(ECO).toml
+ECO_IMAGE_MATCH ?=
 
-ECO_INPUTS_sources := $(LOCKED_SOURCES) $(ECO_PATCH) scripts/eco_design.py
-ECO_INPUTS_synth := $(ECO_DESIGN) $(ECO_RTL_FILES) $(SDC_INPUTS) tools/synth.tcl $(LIB_SOURCES) $(LIB_PLAIN)
-ECO_INPUTS_patch := $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_patch.py
-ECO_INPUTS_eco := $(FINAL_DB) $(ECO_PATCH_TCL) flow/eco.tcl $(FLOW_SHARED) scripts/clock_report $(SDC_INPUTS)
+ECO_INPUTS_synth := design.json $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl $(LIB_SOURCES) $(LIB_PLAIN)
+ECO_INPUTS_patch := $(ECO_BASE_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_patch.py
+ECO_INPUTS_eco := $(ECO_BASE_DB) $(ECO_PATCH_TCL) flow/eco.tcl $(FLOW_SHARED) scripts/clock_report $(SDC_INPUTS)
 ECO_INPUTS_finish := $(ECO_DB) flow/finish.tcl $(FLOW_SHARED) scripts/clock_report $(SDC_INPUTS)
 ECO_INPUTS_views := $(ECO_FINAL_DB) flow/views.tcl $(FLOW_SHARED) constraints/func.sdc constraints/shift.sdc
 
@@ -167,26 +166,20 @@ $(ECO_STAMP_DIR)/%.sha: FORCE
 	@sha256sum $(ECO_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_STAMP_DIR)/synth.sha: $(ECO_DESIGN)
-$(ECO_STAMP_DIR)/patch.sha: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
-$(ECO_STAMP_DIR)/eco.sha: $(FINAL_DB) $(ECO_PATCH_TCL)
+$(ECO_STAMP_DIR)/patch.sha: $(ECO_SYNTH_NETLIST)
+$(ECO_STAMP_DIR)/eco.sha: $(ECO_PATCH_TCL)
 $(ECO_STAMP_DIR)/finish.sha: $(ECO_DB)
 $(ECO_STAMP_DIR)/views.sha: $(ECO_FINAL_DB)
 
-# Copy the locked sources and apply the patch
-$(ECO_DESIGN): $(ECO_STAMP_DIR)/sources.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(LOCKED_SOURCES) $(ECO_SRC)
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
-
-$(ECO_RTL_FILES) $(ECO_BENCH_FILES): $(ECO_DESIGN) ;
+# Keep the routed base of this build folder as the ECO's base
+eco-base: $(FINAL_DB) $(FINAL_DEF) $(SYNTH_NETLIST)
+	rm -rf $(ECO_BASE)
+	mkdir -p $(ECO_BASE)/final $(ECO_BASE)/synth
+	cp $(FINAL_DB) $(FINAL_DEF) $(ECO_BASE)/final/
+	cp $(SYNTH_NETLIST) $(ECO_BASE)/synth/
 
 # Tool commands of the ECO's stages
 include tools/eco.mk
-
-eco-sources: $(ECO_DESIGN)
 
 # Python with the SAT solver that the patch script uses
 PYENV := build/pyenv
@@ -197,10 +190,10 @@ $(PYENV)/stamp:
 	$(PYENV)/bin/pip install --quiet $(PYTHON_SAT)
 	touch $@
 
-# Compare the two netlists endpoint by endpoint and write the patch of the changed cones
+# Compare the base's netlist with the new one endpoint by endpoint and write the patch of the changed cones
 $(ECO_PATCH_TCL): $(ECO_STAMP_DIR)/patch.sha $(PYENV)/stamp
 	mkdir -p $(ECO_LOG_DIR)
-	$(PYENV)/bin/python scripts/eco_patch.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) \
+	$(PYENV)/bin/python scripts/eco_patch.py --old $(ECO_BASE_NETLIST) --new $(ECO_SYNTH_NETLIST) \
 	  $(addprefix --lib ,$(LIB_FILES)) --prefix $(ECO)_ --tcl $@ --report $(ECO_DIR)/patch.json \
 	  2>&1 | tee $(ECO_LOG_DIR)/patch.log
 
@@ -214,8 +207,9 @@ $(ECO_FINAL_DIR)/region.png: $(ECO_FINAL_DEF) $(ECO_DIR)/patch.json flow/eco_ima
 	QT_QPA_PLATFORM=offscreen IN=$(ECO_FINAL_DEF) OUT=$@ MATCH="$(ECO)_* $(ECO_IMAGE_MATCH)" openroad -exit -no_init flow/eco_image.tcl
 
 # Sign-off of the ECO and the project's own checks on it
-# ECO_SIGNOFF_ARGS passes options to the ECO's sign-off alone, such as --record.
+# The ECO's configuration names the base's DEF under [frozen]. ECO_SIGNOFF_ARGS passes options to its sign-off alone.
 eco-signoff: $(ECO_FINAL_DB) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
+	test -f $(ECO_CONFIG) || { echo "eco: no sign-off configuration $(ECO_CONFIG)"; exit 1; }
 	$(MAKE) eco-checks
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(ECO_SIGNOFF_ARGS)
 
@@ -223,16 +217,9 @@ eco-checks: $(ECO_VIEWS_DIR)/stamp $(ECO_FINAL_DIR)/$(DESIGN).png $(ECO_FINAL_DI
 	scripts/check_views --views $(ECO_VIEWS_DIR) --def $(ECO_FINAL_DEF) --gds $(ECO_FINAL_GDS)
 	python3 tests/cases/views_bad_inputs.py --views $(ECO_VIEWS_DIR) --def $(ECO_FINAL_DEF) --gds $(ECO_FINAL_GDS)
 	$(MAKE) scan SCAN_DEF=$(ECO_FINAL_DEF) SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_DIR=$(ECO_DIR)/scan
-	$(MAKE) xcheck XCHECK_FILES="$(ECO_RTL_FILES) $(MODEL_FILES) $(ECO_SRC)/tb/mlse_reset_x_tb.sv" \
-	  XCHECK_DIR=$(ECO_DIR)/xcheck
-	$(ECO_SRC)/tb/unit/run_unit_tests.sh -b $(CURDIR)/$(ECO_DIR)/unit
+	$(MAKE) xcheck unit
 	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(ECO_FINAL_DEF)
 	scripts/slvt_share $(ECO_FINAL_DEF)
-
-# Bench of the patched sources in sign-off's own runs, as CI runs it
-ECO_FUNCTION_CHECKS ?= lock,design,bench
-eco-bench: $(ECO_DESIGN)
-	signoff run $(ECO_CONFIG) --only $(ECO_FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/$(ECO)_function
 
 # Hand-off views read back and checked against each other, and the same check on broken copies, each of which must fail
 views-check: $(VIEWS_DIR)/stamp $(FINAL_DEF) $(FINAL_GDS)

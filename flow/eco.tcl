@@ -107,6 +107,7 @@ puts "eco: [llength $eco_cells] gates added"
 # Their scan input and clock are connected once they are placed. The database keeps the brackets of a flattened
 # name escaped, as it read them from the netlist, and so must a new name, or the DEF and netlist read it as a bus.
 set new_flops {}
+set flops_of_clock {}
 foreach register $eco_registers {
   lassign $register name master_name connections
   set name [string map {[ \\[ ] \\]} $name]
@@ -114,7 +115,14 @@ foreach register $eco_registers {
   set inst [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_$flavor] $name]
   foreach connection $connections {
     set pin [lindex $connection 0]
-    if {$pin eq "CLK"} continue
+    if {$pin eq "CLK"} {
+      lassign [lrange $connection 1 end] kind clock
+      if {$kind ne "port"} {
+        error "eco: $name is clocked from $kind $clock, not from a clock port"
+      }
+      dict lappend flops_of_clock $clock $inst
+      continue
+    }
     [$inst findITerm $pin] connect [patch_net [lrange $connection 1 end]]
   }
   lappend added $inst
@@ -175,6 +183,7 @@ while {[llength $candidates] > 0} {
     }
   }
   if {$driver eq "" || [regexp {^(SDF|DFF|ICG|TAP|FILL|fakeram)} [[$driver getMaster] getName]]} continue
+  if {[string match spare_* [$driver getName]]} continue
   set outputs_unloaded 1
   foreach iterm [$driver getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![unloaded [$iterm getNet]]} {
@@ -290,16 +299,21 @@ proc clock_source {net} {
   }
 }
 
-# Find the leaves of the hclk register tree and the scan enable nets at the flops
-set leaves {}
+# Find the leaves of each clock's register tree and the scan enable nets at the flops
+set leaves_of_clock {}
 set enable_nets {}
+set checked {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [$inst getName] in $added_names} continue
   set net [[$inst findITerm CLK] getNet]
-  if {![dict exists $leaves [$net getName]] && [clock_source $net] eq "hclk"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set leaves [$net getName] [list $net [center [$iterm getInst]]]
+  if {![dict exists $checked [$net getName]]} {
+    dict set checked [$net getName] 1
+    set clock [clock_source $net]
+    if {$clock ne ""} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set leaves_of_clock $clock [$net getName] [list $net [center [$iterm getInst]]]
+        }
       }
     }
   }
@@ -325,84 +339,94 @@ proc nearest {choices inst {full {}}} {
 }
 
 # Give the new flops leaf buffers of their own, at most 12 flops a leaf
-# The hclk tree has a few leaves of 6 to 8 flops, which would more than double if they took the new flops. Each
-# group of new flops, taken in order of x, gets a copy of the nearest leaf buffer on that buffer's own input net,
-# so that its arrival stays close to the other leaves'. Each flop's scan enable goes on the nearest enable net.
-set ordered [lsort -command {apply {{a b} {expr {[lindex [center $a] 0] - [lindex [center $b] 0]}}}} $new_flops]
-set groups [expr {int(ceil([llength $ordered] / 12.0))}]
-set size [expr {int(ceil([llength $ordered] / double($groups)))}]
-for {set group 0} {$group < $groups} {incr group} {
-  set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-  set sum_x 0
-  set sum_y 0
-  foreach inst $members {
-    lassign [center $inst] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+# A small tree such as hclk's has leaves of 6 to 8 flops, which would more than double if they took the new flops.
+# Each group of new flops of one clock, taken in order of x, gets a copy of the nearest leaf buffer of that clock on
+# that buffer's own input net, so that its arrival stays close to the other leaves'. Each flop's scan enable goes on
+# the nearest enable net.
+dict for {clock clock_flops} $flops_of_clock {
+  if {![dict exists $leaves_of_clock $clock]} {
+    error "eco: the clock $clock of the new flops has no register tree"
   }
-  set leaf [nearest $leaves [lindex $members 0]]
-  set leaf_driver ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf_driver [$iterm getInst]
+  set leaves [dict get $leaves_of_clock $clock]
+  set ordered [lsort -command {apply {{a b} {expr {[lindex [center $a] 0] - [lindex [center $b] 0]}}}} $clock_flops]
+  set groups [expr {int(ceil([llength $ordered] / 12.0))}]
+  set size [expr {int(ceil([llength $ordered] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [center $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
+    set leaf [nearest $leaves [lindex $members 0]]
+    set leaf_driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_driver [$iterm getInst]
+      }
+    }
+    set name "${eco_prefix}${clock}_buffer_$group"
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    set net [odb::dbNet_create $block "${eco_prefix}${clock}_$group"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    lappend added_names $name
+    foreach inst $members {
+      [$inst findITerm CLK] connect $net
+    }
+    puts "eco: [llength $members] flops on the new leaf [$net getName], driven by a copy of [$leaf_driver getName]"
+    puts $log "clock $name ([[$leaf_driver getMaster] getName]) on [[[$leaf_driver findITerm A] getNet] getName]:\
+      [join [lmap inst $members {$inst getName}] { }]"
   }
-  set name "${eco_prefix}clock_buffer_$group"
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
-  set net [odb::dbNet_create $block "${eco_prefix}clock_$group"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-  $buffer setPlacementStatus PLACED
-  lappend added $buffer
-  lappend added_names $name
-  foreach inst $members {
-    [$inst findITerm CLK] connect $net
-  }
-  puts "eco: [llength $members] flops on the new leaf [$net getName], driven by a copy of [$leaf_driver getName]"
-  puts $log "clock $name ([[$leaf_driver getMaster] getName]) on [[[$leaf_driver findITerm A] getNet] getName]:\
-    [join [lmap inst $members {$inst getName}] { }]"
 }
 foreach inst $new_flops {
   [$inst findITerm SE] connect [nearest $enable_nets $inst]
 }
 
-# Splice the new flops into the hclk chain ahead of the nearest hclk scan flop
+# Splice each clock's new flops into a chain of that clock, ahead of the nearest scan flop of the clock
 # The flops are ordered by their places, starting next to that flop's scan input. The first one takes over that
 # scan input's net, each one's QN feeds the next one's SI, and the last one feeds the flop that they precede.
-set hclk_flops {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || [$inst getName] in $added_names} continue
-  set leaf [[$inst findITerm CLK] getNet]
-  if {[dict exists $leaves [$leaf getName]]} {
-    dict set hclk_flops [$inst getName] [list $inst [center $inst]]
+dict for {clock clock_flops} $flops_of_clock {
+  set leaves [dict get $leaves_of_clock $clock]
+  set clock_scan_flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [$inst getName] in $added_names} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    if {[dict exists $leaves [$leaf getName]]} {
+      dict set clock_scan_flops [$inst getName] [list $inst [center $inst]]
+    }
   }
-}
-set following [nearest $hclk_flops [lindex $new_flops 0]]
-set successor [$following findITerm SI]
-set link [$successor getNet]
-set order {}
-set remaining $new_flops
-set here $following
-while {[llength $remaining] > 0} {
-  set choices {}
-  foreach inst $remaining {
-    dict set choices [$inst getName] [list $inst [center $inst]]
+  set following [nearest $clock_scan_flops [lindex $clock_flops 0]]
+  set successor [$following findITerm SI]
+  set link [$successor getNet]
+  set order {}
+  set remaining $clock_flops
+  set here $following
+  while {[llength $remaining] > 0} {
+    set choices {}
+    foreach inst $remaining {
+      dict set choices [$inst getName] [list $inst [center $inst]]
+    }
+    set here [nearest $choices $here]
+    lappend order $here
+    set remaining [lsearch -all -inline -not -exact $remaining $here]
   }
-  set here [nearest $choices $here]
-  lappend order $here
-  set remaining [lsearch -all -inline -not -exact $remaining $here]
+  set order [lreverse $order]
+  $successor disconnect
+  foreach inst $order {
+    [$inst findITerm SI] connect $link
+    set link [[$inst findITerm QN] getNet]
+  }
+  $successor connect $link
+  puts "eco: [llength $order] flops spliced into a $clock chain ahead of [$following getName]"
+  puts $log "scan [join [lmap inst $order {$inst getName}] { -> }] -> [$following getName]"
 }
-set order [lreverse $order]
-$successor disconnect
-foreach inst $order {
-  [$inst findITerm SI] connect $link
-  set link [[$inst findITerm QN] getNet]
-}
-$successor connect $link
-puts "eco: [llength $order] flops spliced into the hclk chain ahead of [$following getName]"
-puts $log "scan [join [lmap inst $order {$inst getName}] { -> }] -> [$following getName]"
 
 # Read the constraints with the built tree, and leave the scan enable free so that shift paths are repaired
 set ::clock_tree_built 1
