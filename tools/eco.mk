@@ -2,17 +2,17 @@
 
 ECO_STAGE_ENV := PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(ECO_DIR)
 
-# Synthesis of the patched RTL, with the script and libraries of release 1.0
+# Synthesis of the working tree's RTL, with the script and libraries of the base
 $(ECO_SYNTH_NETLIST): $(ECO_STAMP_DIR)/synth.sha $(LIB_FILES)
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR) $(ECO_LOG_DIR)
-	SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_LIBS="$(LIB_FILES)" RTL_FILES="$(ECO_RTL_FILES)" SDC_FILE=constraints/func.sdc \
+	SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_LIBS="$(LIB_FILES)" RTL_FILES="$(RTL_FILES)" SDC_FILE=constraints/func.sdc \
 	  gatesyn tools/synth.tcl 2>&1 | tee $(ECO_LOG_DIR)/synth.log
 
-# Patch of the routed 1.0 database, then fill and the final files of release 1.0's own finishing stage
+# Patch of the routed base, then fill and the final files of the flow's own finishing stage
 $(ECO_DB): $(ECO_STAMP_DIR)/eco.sha
 	mkdir -p $(ECO_LOG_DIR)
-	$(ECO_STAGE_ENV) IN=$(FINAL_DB) PATCH=$(ECO_PATCH_TCL) OUT=$@ $(ROUTER) flow/eco.tcl 2>&1 | tee $(ECO_LOG_DIR)/eco.log
+	$(ECO_STAGE_ENV) IN=$(ECO_BASE_DB) PATCH=$(ECO_PATCH_TCL) OUT=$@ $(ROUTER) flow/eco.tcl 2>&1 | tee $(ECO_LOG_DIR)/eco.log
 
 $(ECO_FINAL_DB): $(ECO_STAMP_DIR)/finish.sha
 	mkdir -p $(ECO_LOG_DIR) $(ECO_FINAL_DIR)
