@@ -544,6 +544,15 @@ is a scan flop (SDFHx1). The flops are swapped after the floorplan and stitched
 by location after global placement into eight chains: seven for the ``clk``
 domain and one for the ``hclk`` domain, each chain in one clock domain. SDFHx1
 has only an inverted output, so every chain inverts at each flop.
+
+Once the clock tree is built, the chains are stitched again with the same
+members, leaf by leaf. The flops of one leaf keep their order along the chain,
+and the chain passes from one leaf to the next only once, so almost every hop
+from a flop's output to the next scan input has both ends on one leaf buffer
+and sees no skew. In the first stitch, by location alone, half of the 11,500
+hops crossed leaves, and those hops took 4,543 hold buffers, three quarters of
+all (run 12). A hop that still crosses leaves is padded by hold repair as any
+other path.
 ``scan_en`` opens every clock gate through its test enable and holds the
 internal resets inactive. The loaded flags are scan flops on the ``hclk``
 chain, so after a scan shift they hold shifted data, and ``hresetn`` must be
@@ -554,6 +563,18 @@ for its datapath while it is idle, one per unit for its local tables, and one
 for the register block's tables. Every clock-gate enable but the table gate's
 includes the internal reset, so a synchronous reset reaches every gated
 register. The register block's table entries have no reset.
+
+Synthesis adds ICGx1 gates of its own for every group of at least 8 register
+bits that load under one enable, in place of the multiplexers that would hold
+them. In release 1.2 these are some 750 gates over 5,700 bits: the sample
+buffer words of each unit, which load once in 8 cycles, the unit and register
+tables, the scatter queue and the traceback and reorder words. The gate's
+enable is the register's load condition, synchronous reset included, so a
+reset reaches every gated bit, and the equivalence proof covers each gate.
+Synthesis ties the test enable of its gates low, and the floorplan stage
+connects it to ``scan_en``, so every gated register shifts. A gate that
+synthesis adds behind an RTL gate (the table entries) only saves area, since
+its clock is already stopped in operation.
 
 Timing budget
 -------------
@@ -643,6 +664,67 @@ east:
 Each SRAM is flush with its core edge with its M4 pins on track. A halo of
 1.08 um at its sides and two rows at its ends, and a 5 um soft blockage in
 front of its pin edge, keep room for the hold buffers that its inputs need.
+
+From release 1.2 on, the outline and the ports no longer follow the netlist.
+The floorplan stage builds the core of release 1.1 (494 rows of 3,705 sites)
+and draws every port with the place, layer and shape that it has in the LEF of
+release 1.1 (``doc/pins_1.1.tsv``, generated from that LEF by
+``scripts/pin_table``). The utilization is then a result: 43.9% for the
+netlist of release 1.2, against 46% at RTL freeze. The views check compares
+the LEF of every build with the same table and fails on any difference.
+
+Power and area recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 takes power and area out of the block of release 1.1 without a
+change of function or footprint. The baseline is the 1.1 RTL built by the 1.1
+flow (run 12): 55.40 mW on the workload at SS, of which the seven SRAMs take
+28.44 mW, and 10,604 um2 of standard cells. Each measure below acts at the
+cause that the breakdown of run 12 shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - cause in run 12
+     - expected gain
+   * - scan chains stitched again leaf by leaf after the tree
+     - 4,543 hold buffers (367 um2, 0.40 mW) on scan hops between leaves
+     - about 3,600 buffers, 290 um2 and 0.3 mW
+   * - clock gates from synthesis on register groups with one enable
+     - 6,084 flops with a hold multiplexer, clocked in every cycle;
+       registers take 9.8 mW, most of it at the clock pin
+     - 570 um2 of multiplexers less, less the gates, and 1.8 mW of register
+       power
+   * - repair margins kept where the measured difference needs them
+     - see below
+     - none by itself; it bounds the next measure
+   * - power recovery after repair on the global routes
+     - 5,078 setup repair cells (2.4 mW) and 0.44 mW of SLVT leakage, sized
+       for a margin that the routed block does not use
+     - cells sized down and moved to a higher threshold voltage where setup
+       keeps its margin
+   * - SRAM clock taken one tree level earlier
+     - 809 to 1,378 hold buffers on the SRAM inputs, whose hold time is 50 ps
+     - fewer buffers on the SRAM inputs, paid for by input setup slack
+
+Repair keeps 20 ps of hold in hand. In run 12 hold repair aimed at 20 ps, the
+flow's own extraction of the routed block read 12.8 ps and sign-off 11.7 ps at
+FF: the placement and global-route estimates lose about 7 ps to the routed
+wires, and sign-off's extraction about 1 ps more. The release goal of 10 ps at
+FF leaves no room for a smaller margin. The setup margin of 30 ps is likewise
+set against the goal of 25 ps at SS and the difference between the router's
+estimate and sign-off's extraction, and power recovery gives away only the
+slack above it.
+
+The recovery changes no RTL. Synthesis gating, the new chain order and the
+repair settings each leave the netlist equal to the RTL by proof, and the
+scan shift simulation runs through every chain of the final netlist.
+
+Spare cells
+~~~~~~~~~~~
+
+(to be written)
 
 Power grid
 ----------
