@@ -66,9 +66,9 @@ VIEWS_DIR := $(BUILD_DIR)/views
 FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco eco_image,flow/$(stage).tcl),$(sort $(wildcard flow/*.tcl)))
 SDC_INPUTS := constraints/func.sdc /opt/signoff/sdc.tcl
 INPUTS_synth := design.json $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl $(LIB_SOURCES) $(LIB_PLAIN)
-INPUTS_floorplan := $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SHARED) $(SDC_INPUTS)
+INPUTS_floorplan := $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SHARED) $(SDC_INPUTS) doc/pins_1.1.tsv
 INPUTS_pdn := $(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_SHARED)
-INPUTS_place := $(PDN_DB) flow/place.tcl $(FLOW_SHARED) $(SDC_INPUTS)
+INPUTS_place := $(PDN_DB) flow/place.tcl $(FLOW_SHARED) $(SDC_INPUTS) doc/pins_1.1.tsv
 INPUTS_cts := $(PLACE_DB) flow/cts.tcl $(FLOW_SHARED) scripts/clock_report $(SDC_INPUTS)
 INPUTS_route := $(CTS_DB) flow/route.tcl $(FLOW_SHARED) scripts/clock_report $(SDC_INPUTS)
 INPUTS_finish := $(ROUTE_DB) flow/finish.tcl $(FLOW_SHARED) scripts/clock_report $(SDC_INPUTS)
@@ -214,16 +214,28 @@ eco-signoff: $(ECO_FINAL_DB) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(ECO_SIGNOFF_ARGS)
 
 eco-checks: $(ECO_VIEWS_DIR)/stamp $(ECO_FINAL_DIR)/$(DESIGN).png $(ECO_FINAL_DIR)/region.png
-	scripts/check_views --views $(ECO_VIEWS_DIR) --def $(ECO_FINAL_DEF) --gds $(ECO_FINAL_GDS)
+	scripts/check_views --views $(ECO_VIEWS_DIR) --def $(ECO_FINAL_DEF) --gds $(ECO_FINAL_GDS) --pins $(PIN_TABLE)
 	python3 tests/cases/views_bad_inputs.py --views $(ECO_VIEWS_DIR) --def $(ECO_FINAL_DEF) --gds $(ECO_FINAL_GDS)
 	$(MAKE) scan SCAN_DEF=$(ECO_FINAL_DEF) SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_DIR=$(ECO_DIR)/scan
 	$(MAKE) xcheck unit
 	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(ECO_FINAL_DEF)
 	scripts/slvt_share $(ECO_FINAL_DEF)
 
+# Outline and pins of release 1.1, which every later release must keep
+# The table is written from the LEF of release 1.1. RELEASE_CHECKOUT names a checkout of its commit in which
+# `make build/eco1/views/stamp` has built that LEF.
+PIN_TABLE := doc/pins_1.1.tsv
+PIN_TABLE_COMMIT := d64c420
+
+.PHONY: pin-table
+pin-table:
+	test -n "$(RELEASE_CHECKOUT)" || { echo "pin-table: set RELEASE_CHECKOUT to a checkout of $(PIN_TABLE_COMMIT)"; exit 1; }
+	scripts/pin_table --lef $(RELEASE_CHECKOUT)/build/eco1/views/$(DESIGN).lef --release 1.1 \
+	  --commit $(PIN_TABLE_COMMIT) --out $(PIN_TABLE)
+
 # Hand-off views read back and checked against each other, and the same check on broken copies, each of which must fail
 views-check: $(VIEWS_DIR)/stamp $(FINAL_DEF) $(FINAL_GDS)
-	scripts/check_views --views $(VIEWS_DIR) --def $(FINAL_DEF) --gds $(FINAL_GDS)
+	scripts/check_views --views $(VIEWS_DIR) --def $(FINAL_DEF) --gds $(FINAL_GDS) --pins $(PIN_TABLE)
 
 views-cases: $(VIEWS_DIR)/stamp $(FINAL_DEF) $(FINAL_GDS)
 	python3 tests/cases/views_bad_inputs.py --views $(VIEWS_DIR) --def $(FINAL_DEF) --gds $(FINAL_GDS)

@@ -67,14 +67,13 @@ foreach inst $macros {
   set macro_area [expr {$macro_area + double([[$inst getMaster] getArea]) / $dbu / $dbu}]
 }
 
-# Size the core for 46% at 1.5:1
-# The row count is kept even so that the width, 1.5 times the height, is a whole number of sites.
-set utilization 0.46
+# Keep the core of the lane's footprint
+# The outline was sized at RTL freeze for 46% at 1.5:1 (494 rows of 3,705 sites), and every release keeps it, so the
+# block replaces the one before it in the lane. The netlist's own area now only sets the utilization.
 set aspect 1.5
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {2 * round(sqrt($core_target / $aspect) / $row_height / 2)}]
+set rows 494
+set sites 3705
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($aspect * $rows * $row_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 
 # Keep 8 rows above and below the core and 1.5 times that to the sides, so the die keeps the aspect too

@@ -1,62 +1,77 @@
 # Port placement
 
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set core_middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
-# Find the SRAM on the east edge nearest the middle, and the gap between the south edge's SRAMs
-# Each side of the gap keeps 1 um and the 5 um hold-buffer channel clear of ports.
-set clearance [expr {round(6.0 * $dbu)}]
-set east_macro ""
-set south_left [$core xMin]
-set south_right [$core xMax]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[$box xMax] == [$core xMax]} {
-    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $core_middle_y)}]
-    if {$east_macro eq "" || $distance < $east_distance} {
-      set east_macro $inst
-      set east_distance $distance
-    }
+# Read the pins of release 1.1
+# Every release keeps the place, layer and shape of each port, so that it drops into the lane in place of the one
+# before it. The table was written from the LEF of release 1.1, whose ports the first floorplan placed west, east
+# and south by the data flow.
+set pin_table $::env(PROJECT_ROOT)/doc/pins_1.1.tsv
+set input [open $pin_table]
+set shapes {}
+set header {}
+foreach line [split [read $input] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set fields [split $line "\t"]
+  if {[lindex $fields 0] eq "record"} {
+    set header $fields
+    continue
   }
-  if {[$box yMin] == [$core yMin]} {
-    if {[$box xMax] < $core_middle_x} {
-      set south_left [expr {max($south_left, [$box xMax] + $clearance)}]
-    } else {
-      set south_right [expr {min($south_right, [$box xMin] - $clearance)}]
-    }
+  if {[llength $fields] != [llength $header]} {
+    error "pins: $pin_table: [llength $fields] fields in '$line'"
   }
+  foreach name $header value $fields {
+    set row($name) $value
+  }
+  if {$row(record) ne "pin" || $row(use) ne "SIGNAL"} continue
+  dict lappend shapes $row(name) [list $row(layer) $row(x1) $row(y1) $row(x2) $row(y2)]
 }
+close $input
 
-# Sort the ports by edge
-set ports(west) {}
-set ports(east) {}
-set ports(south) {}
+# Check that the table and the netlist have the same ports
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  switch -glob $name {
-    west_* { lappend ports(west) $name }
-    east_* { lappend ports(east) $name }
-    default { lappend ports(south) $name }
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $shapes [$bterm getName]]} {
+    error "pins: port [$bterm getName] is not in $pin_table"
   }
 }
 
-# West ports at the middle of the west edge, within 15 um
-set west_bottom [expr {($core_middle_y - 15 * $dbu) / double($dbu)}]
-set west_top [expr {($core_middle_y + 15 * $dbu) / double($dbu)}]
-set_io_pin_constraint -pin_names $ports(west) -region left:$west_bottom-$west_top
+# Draw each port's shapes as a fixed pin
+dict for {name boxes} $shapes {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pins: $pin_table names $name, which is not a port"
+  }
+  foreach old [$bterm getBPins] {
+    odb::dbBPin_destroy $old
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach box $boxes {
+    lassign $box layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    odb::dbBox_create $bpin $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  }
+  $bpin setPlacementStatus FIRM
+}
+puts "pins: [dict size $shapes] ports placed as in release 1.1"
 
-# East ports just north of OB, which takes the middle of the east edge
-set east_bottom [expr {([[$east_macro getBBox] yMax] + $dbu) / double($dbu)}]
-set east_top [expr {$east_bottom + 8.0}]
-set_io_pin_constraint -pin_names $ports(east) -region right:$east_bottom-$east_top
-
-# Bus, clocks, resets and scan on the south edge between the SRAMs
-set_io_pin_constraint -pin_names $ports(south) \
-  -region bottom:[expr {$south_left / double($dbu)}]-[expr {$south_right / double($dbu)}]
-
-# Place ports on M4 at the sides and M5 at the south, four tracks apart
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+# Note the stretch of the west and east edges that their ports take, for the port flops
+foreach side {west east} {
+  set ${side}_bottom ""
+  set ${side}_top ""
+  dict for {name boxes} $shapes {
+    if {![string match ${side}_* $name]} continue
+    foreach box $boxes {
+      lassign $box layer_name x1 y1 x2 y2
+      if {[set ${side}_bottom] eq "" || $y1 < [set ${side}_bottom]} {
+        set ${side}_bottom $y1
+      }
+      if {[set ${side}_top] eq "" || $y2 > [set ${side}_top]} {
+        set ${side}_top $y2
+      }
+    }
+  }
+}

@@ -11,6 +11,7 @@ import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CHECK = os.path.join(ROOT, "scripts", "check_views")
+PIN_TABLE_SCRIPT = os.path.join(ROOT, "scripts", "pin_table")
 
 
 def substitute(text, pattern, replacement, flags=0):
@@ -102,6 +103,59 @@ def open_group(text, views):
     return text[:end - 1] + text[end:]
 
 
+def lef_pin(text, name):
+    """Span of one PIN block of the LEF text."""
+    match = re.search(r"\n  PIN " + re.escape(name) + r"\n.*?\n  END " + re.escape(name) + r"\n", text, re.S)
+    if not match:
+        raise ValueError(f"LEF pin {name} not found")
+    return match.start(), match.end()
+
+
+def south_neighbours(text, name):
+    """A south edge pin and the next one east of it, each with its one RECT."""
+    found = {}
+    for match in re.finditer(r"^  PIN (\S+)\n(.*?)\n  END \1$", text, re.S | re.M):
+        rects = re.findall(r"\bRECT\s+(\S+) (\S+) (\S+) (\S+) ;", match.group(2))
+        if len(rects) == 1 and float(rects[0][1]) == 0:
+            found[match.group(1)] = float(rects[0][0])
+    if name not in found:
+        raise ValueError(f"{name} is no south edge pin with one RECT")
+    east = sorted((x, pin) for pin, x in found.items() if x > found[name])
+    if not east:
+        raise ValueError(f"no pin east of {name}")
+    return name, east[0][1]
+
+
+def shift_pin(text, views):
+    # One M5 track of the kit is 0.048 um, a quarter of the least pin spacing, so the order along the edge is kept.
+    start, end = lef_pin(text, "ahb_hwrite")
+    body = substitute(text[start:end], r"\bRECT\s+(\S+) (\S+) (\S+) (\S+) ;",
+                      lambda m: f"RECT  {float(m.group(1)) + 0.048:.3f} {m.group(2)} "
+                                f"{float(m.group(3)) + 0.048:.3f} {m.group(4)} ;")
+    return text[:start] + body + text[end:]
+
+
+def swap_pins(text, views):
+    spans = [lef_pin(text, name) for name in south_neighbours(text, "ahb_hwrite")]
+    rects = [re.search(r"\bRECT\s[^;]*;", text[start:end]).group(0) for start, end in spans]
+    for (start, end), old, new in sorted(zip(spans, rects, reversed(rects)), reverse=True):
+        text = text[:start] + text[start:end].replace(old, new) + text[end:]
+    return text
+
+
+def pin_layer(text, views):
+    start, end = lef_pin(text, "west_in_valid")
+    return text[:start] + substitute(text[start:end], r"LAYER M4 ;", "LAYER M6 ;") + text[end:]
+
+
+def taller_size(text, views):
+    return substitute(text, r"SIZE (\S+) BY (\S+) ;", lambda m: f"SIZE {m.group(1)} BY {float(m.group(2)) + 0.054:g} ;")
+
+
+def short_row(text, views):
+    return substitute(text, r"\n(pin\tahb_hsel\t[^\n]*)\t\S+\n", r"\n\1\n")
+
+
 def rename_port(text, views):
     text = substitute(text, r"^(\s+)west_in_valid,$", r"\1west_in_strobe,", re.M)
     text = substitute(text, r"\binput west_in_valid;", "input west_in_strobe;")
@@ -143,10 +197,16 @@ def stray_map_name(text, views):
     return substitute(text, r"\n\*NAME_MAP\n", "\n*NAME_MAP\n*9999999 ghost_wire\n")
 
 
-# Name, file of the views to break (by suffix), change, check that must fail
+# Name, file of the views to break (by suffix, or the pin table), change, check that must fail
+PIN_TABLE = "pin table"
 CASES = [
     ("LEF with a wider SIZE", ".lef", widen_size, "die size"),
     ("LEF with an extra pin", ".lef", extra_lef_pin, "LEF pins"),
+    ("LEF with ahb_hwrite one track east", ".lef", shift_pin, "LEF pin table"),
+    ("LEF with ahb_hwrite in the next pin's slot", ".lef", swap_pins, "LEF pin table"),
+    ("LEF with west_in_valid on M6", ".lef", pin_layer, "LEF pin table"),
+    ("LEF with a taller SIZE", ".lef", taller_size, "LEF pin table"),
+    ("pin table with a row cut short", PIN_TABLE, short_row, "LEF pin table"),
     ("SS Liberty without west_in_valid", "_ss.lib", remove_pin, "ss Liberty pins"),
     ("FF Liberty with ahb_hsel as output", "_ff.lib", flip_direction, "ff Liberty pins"),
     ("SS Liberty without the setup arc of west_in_data[5]", "_ss.lib", drop_setup, "ss Liberty arcs"),
@@ -189,8 +249,10 @@ def make_views(source, target, suffix=None, change=None):
             os.symlink(os.path.abspath(os.path.join(source, name)), os.path.join(target, name))
 
 
-def run_check(views, args):
+def run_check(views, args, pins):
     command = [sys.executable, CHECK, "--views", views, "--def", args.def_file, "--gds", args.gds]
+    if pins:
+        command += ["--pins", pins]
     for path in args.sdc or []:
         command += ["--sdc", path]
     return subprocess.run(command, capture_output=True, text=True, timeout=900)
@@ -208,11 +270,29 @@ def main():
     passed = 0
     failed = 0
     with tempfile.TemporaryDirectory(prefix="views_bad_") as folder:
+        # Write the pin table of the good LEF
+        # Each run compares with this table rather than with a release's, so that the pin cases stay meaningful on a
+        # layout whose pins differ from that release.
+        print("views_bad_inputs: pin table of the good LEF")
+        pins = os.path.join(folder, "pins.tsv")
+        try:
+            lef = os.path.join(args.views, view_file(args.views, ".lef"))
+            run = subprocess.run([sys.executable, PIN_TABLE_SCRIPT, "--lef", lef, "--release", "good-views",
+                                  "--out", pins], capture_output=True, text=True, timeout=300)
+            if run.returncode != 0:
+                raise ValueError(" ".join((run.stdout + run.stderr).strip().splitlines()[-1:]))
+            print(f"views_bad_inputs: pin table of the good LEF: PASS ({run.stdout.strip().splitlines()[-2]})")
+            passed += 1
+        except (ValueError, OSError, subprocess.TimeoutExpired) as error:
+            print(f"views_bad_inputs: pin table of the good LEF: FAIL ({error})")
+            failed += 1
+            pins = None
+
         # Check the good set
         print("views_bad_inputs: good views")
         good = os.path.join(folder, "good")
         make_views(args.views, good)
-        run = run_check(good, args)
+        run = run_check(good, args, pins)
         summary = [line for line in run.stdout.splitlines() if line.startswith("views: ")]
         if run.returncode == 0 and summary and summary[-1].endswith(" 0 failed"):
             print(f"views_bad_inputs: good views: PASS ({summary[-1]})")
@@ -228,13 +308,22 @@ def main():
         for number, (name, suffix, change, check) in enumerate(CASES):
             print(f"views_bad_inputs: {name}")
             target = os.path.join(folder, f"case{number}")
+            table = pins
             try:
-                make_views(args.views, target, suffix, change)
-            except (ValueError, OSError) as error:
+                if suffix == PIN_TABLE:
+                    make_views(args.views, target)
+                    table = os.path.join(target, "pins.tsv")
+                    with open(pins) as handle:
+                        broken = change(handle.read(), args.views)
+                    with open(table, "w") as handle:
+                        handle.write(broken)
+                else:
+                    make_views(args.views, target, suffix, change)
+            except (ValueError, OSError, TypeError) as error:
                 print(f"views_bad_inputs: {name}: FAIL (could not make the broken copy: {error})")
                 failed += 1
                 continue
-            run = run_check(target, args)
+            run = run_check(target, args, table)
             lines = run.stdout.splitlines()
             caught = (run.returncode == 1 and any(line.startswith(f"check_views: {check}: FAIL") for line in lines)
                       and any(re.fullmatch(r"views: \d+ checks passed, [1-9]\d* failed", line) for line in lines))
