@@ -86,13 +86,59 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Give each SRAM a buffer of its own beside the nearest leaf buffer of its clock
-# Hung on a leaf net, an SRAM would clock that leaf's registers up to 40 ps late. Its own buffer on the same input net
-# keeps it in step with the registers without loading them. The SRAM's clock pin takes 25 fF, as much as a leaf's
-# registers, so the buffer is a strong one whatever the leaf's size.
+# Stitch the scan chains again, leaf by leaf
+set scan_by_leaf 1
+source $::env(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# Read the constraints again with propagated clocks
+# The port budgets now count from the mean register arrival of the tree.
+set ::clock_tree_built 1
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# Return the mean arrival of a clock at its registers at SS
+proc mean_arrival {clock} {
+  set sum 0
+  set count 0
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
+    set time [clock_report_arrival $clock ss $pin]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# Return the driver of a net, or an empty string
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Clock each SRAM 40 ps ahead of the registers at SS from a buffer of its own
+# The SRAM inputs need 50 ps of hold at every corner, which took 800 to 1,400 hold buffers when the SRAMs were
+# clocked at or after the registers' mean arrival, while their setup slack at SS was 318 ps or more. The SRAM's
+# buffer starts at the SRAM on the input net of the nearest leaf buffer of its clock, as a leaf would, and moves one
+# level up the tree at a time, to the side of the buffer that drives that level, until its arrival is as near 40 ps
+# ahead of the mean as the levels allow. Beside the upper buffer it loads the shared net with its input pin alone,
+# and drives the wire to the SRAM itself. The SRAM's clock pin takes 25 fF, as much as a leaf's registers, so the
+# buffer is a strong one whatever the leaf's size.
+set sram_lead 40.0
 set dbu [$block getDbUnitsPerMicron]
+set means {}
 foreach {inst clock_net} $rams {
   set clock [[lindex [[$block findNet $clock_net] getBTerms] 0] getName]
+  if {![dict exists $means $clock]} {
+    dict set means $clock [mean_arrival $clock]
+  }
+  set target [expr {[dict get $means $clock] - $sram_lead}]
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
   if {!$found} {
@@ -111,33 +157,52 @@ foreach {inst clock_net} $rams {
   if {$best eq ""} {
     error "cts: no leaf of the $clock tree for [$inst getName]"
   }
-  set parent ""
-  foreach iterm [$best getITerms] {
-    if {[$iterm isInputSignal]} {
-      set parent [$iterm getNet]
-    }
-  }
+  set parent [[$best findITerm A] getNet]
   $pin connect $parent
+  set name clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins [$inst getName]/clk] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name clock_sram -net_name clock_sram
-  puts [format "cts: [$inst getName] on its own buffer beside [$best getName], %.1f um away" \
-    [expr {double($best_distance) / $dbu}]]
+    -buffer_name $name -net_name $name
+  set buffer [net_driver [$pin getNet]]
+  set input [$buffer findITerm A]
+  estimate_parasitics -placement
+  set arrival [clock_report_arrival $clock ss [get_pins [$inst getName]/clk]]
+  set levels 0
+  while {$arrival > $target} {
+    set upper [net_driver [$input getNet]]
+    if {$upper eq "" || [$upper findITerm A] eq "NULL" || [[$upper findITerm A] getNet] eq "NULL"} break
+    set net [[$upper findITerm A] getNet]
+    set tap [net_driver $net]
+    if {$tap eq "" || [llength [$net getBTerms]] > 0} break
+    set before [list [$input getNet] [$buffer getLocation] $arrival]
+    $input disconnect
+    $input connect $net
+    $buffer setLocation {*}[$tap getLocation]
+    incr levels
+    estimate_parasitics -placement
+    set arrival [clock_report_arrival $clock ss [get_pins [$inst getName]/clk]]
+    if {$arrival < $target && $target - $arrival > [lindex $before 2] - $target} {
+      $input disconnect
+      $input connect [lindex $before 0]
+      $buffer setLocation {*}[lindex $before 1]
+      incr levels -1
+      estimate_parasitics -placement
+      set arrival [clock_report_arrival $clock ss [get_pins [$inst getName]/clk]]
+      break
+    }
+  }
+  puts [format "cts: [$inst getName] on its own buffer %d levels above [$best getName], %.1f ps from the mean at SS" \
+    $levels [expr {$arrival - [dict get $means $clock]}]]
 }
 
-# Read the constraints again with propagated clocks
-# The port budgets now count from the mean register arrival of the tree.
-set ::clock_tree_built 1
-read_sdc $sdc
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-
-# Repair slew and load, setup with 30 ps in hand, then hold with 20 ps in hand
-# Without a margin the setup repair stops at zero slack on the add-compare-select loop. Sign-off's extraction reads
-# the worst hold ends about 5 ps below the router's estimate. The SRAM inputs need 50 ps of hold each, and the
+# Repair slew and load, setup with 15 ps in hand, then hold with 20 ps in hand
+# Sign-off's extraction read the worst setup ends 15 ps above the estimate on the repaired global routes, and the
+# worst hold ends 8 ps below the estimate that hold repair aimed at, against goals of 25 ps and 10 ps. Setup repair
+# gives the slack above its margin back for power and area. The SRAM inputs need 50 ps of hold each, and the
 # channels in front of their pin edges hold the buffers for it.
+set_opt_config -spend_slack 1
 repair_design
-repair_timing -setup -setup_margin 30
+repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 20
 
 # Legalize and connect the new cells

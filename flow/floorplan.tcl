@@ -211,6 +211,46 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: $swapped flops swapped for scan flops"
 
+# Open every clock gate in scan shift
+# Synthesis ties the test enable of the gates that it infers low, so their registers would not shift.
+set opened 0
+set tied {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm SE]
+  set net [$pin getNet]
+  if {$net eq $scan_enable} continue
+  $pin disconnect
+  $pin connect $scan_enable
+  if {$net ne "NULL"} {
+    dict set tied [$net getName] 1
+  }
+  incr opened
+}
+foreach name [dict keys $tied] {
+  set net [$block findNet $name]
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } else {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_enable} {
+    error "floorplan: the test enable of [$inst getName] is not on scan_en"
+  }
+}
+puts "floorplan: $opened clock gates opened by scan_en"
+
 # Read the constraints
 # They are read after the swap, since exceptions on a rebuilt flop would be dropped with the old instance.
 read_sdc $sdc

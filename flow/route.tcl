@@ -18,8 +18,9 @@ global_route -congestion_report_file $build/reports/route_congestion.rpt -verbos
 estimate_parasitics -global_routing
 report_stage_timing $build/reports/route_global_timing.rpt
 global_route -start_incremental
+set_opt_config -spend_slack 1
 repair_design
-repair_timing -setup -setup_margin 30
+repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement
