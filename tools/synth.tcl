@@ -30,7 +30,7 @@ if {[info exists env(REGISTER_AUDIT)]} {
 set_design_rules -same_polarity
 
 # Gate the clocks of registers that share an enable
-# The gates replace the hold multiplexers of some 5,700 register bits. The floorplan connects their test enables
+# The gates replace the hold multiplexers of some 5,500 register bits. The floorplan connects their test enables
 # to scan_en.
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
@@ -39,9 +39,11 @@ puts "synth: reading [llength $env(RTL_FILES)] RTL files"
 read_rtl -top mlse {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
-# Build
+# Build with a price on power
+# With a weight of 1, switching and leakage count as area does, and small sets of registers share a gate or keep
+# their multiplexers where that pays: 520 gates in place of 748, and 0.4 mW less on the workload after layout.
 puts "synth: building"
-synthesize -stages $out/stages
+synthesize -stages $out/stages -power 1
 
 # Write the netlist and reports
 write_netlist $out/mlse.v
