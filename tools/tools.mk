@@ -130,6 +130,21 @@ xcheck: $(XCHECK_FILES)
 	  2>&1 | tee $(XCHECK_DIR)/run.log
 	tail -n 1 $(XCHECK_DIR)/run.log | grep -qx 'XCHECK PASS'
 
+# Four-state reset check of a layout's netlist
+# The reset bench of the RTL runs on the netlist with the kit's cell models, from an unknown power-up state, so that
+# the latches of the clock gates that synthesis adds must settle through the resets as the registers do.
+XCHECK_NETLIST_DIR := $(BUILD_DIR)/xcheck_netlist
+XCHECK_NETLIST ?= $(FINAL_NETLIST)
+
+xcheck-netlist: $(XCHECK_NETLIST) scripts/scan_chains.py tb/mlse_reset_x_tb.sv models/fakeram7_128x64.sv
+	mkdir -p $(XCHECK_NETLIST_DIR)
+	python3 scripts/scan_chains.py $(XCHECK_NETLIST) --models $(XCHECK_NETLIST_DIR)/cells
+	printf '%s\n' $$(cat $(XCHECK_NETLIST_DIR)/cells/cells.f) models/fakeram7_128x64.sv $(XCHECK_NETLIST) \
+	  tb/mlse_reset_x_tb.sv > $(XCHECK_NETLIST_DIR)/files.f
+	poppy sim -f $(XCHECK_NETLIST_DIR)/files.f --top mlse_reset_x_tb --seed $(SIM_SEED) --threads $(THREADS) \
+	  -nospecify 2>&1 | tee $(XCHECK_NETLIST_DIR)/run.log
+	tail -n 1 $(XCHECK_NETLIST_DIR)/run.log | grep -qx 'XCHECK PASS'
+
 # Scan shift simulation through every chain of a layout's netlist
 SCAN_DIR := $(BUILD_DIR)/scan
 SCAN_DEF ?= $(PLACE_DEF)
@@ -146,14 +161,17 @@ scan: $(SCAN_DEF) scripts/scan_chains.py tb/mlse_scan_tb.sv models/fakeram7_128x
 	  --threads $(THREADS) -nospecify 2>&1 | tee $(SCAN_DIR)/run.log
 	tail -n 1 $(SCAN_DIR)/run.log | grep -qx 'SCAN PASS'
 
-# Scan tracer and testbench on the hand-stitched netlists: the good one passes, the broken one fails both
+# Scan tracer and testbench on the hand-stitched netlists: the good one passes, the broken one fails both, and the
+# tracer fails the one with a clock gate whose test enable is tied
 SCAN_CASE_DIR := $(BUILD_DIR)/scan_cases
 
-scan-cases: scripts/scan_chains.py tb/mlse_scan_tb.sv tests/cases/scan_small.v tests/cases/scan_small_broken.v
+scan-cases: scripts/scan_chains.py tb/mlse_scan_tb.sv tests/cases/scan_small.v tests/cases/scan_small_broken.v \
+  tests/cases/scan_small_gate_tied.v
 	mkdir -p $(SCAN_CASE_DIR)
 	python3 scripts/scan_chains.py tests/cases/scan_small.v --plusargs $(SCAN_CASE_DIR)/chains.f \
 	  --models $(SCAN_CASE_DIR)/cells
 	if python3 scripts/scan_chains.py tests/cases/scan_small_broken.v; then exit 1; fi
+	if python3 scripts/scan_chains.py tests/cases/scan_small_gate_tied.v; then exit 1; fi
 	for netlist in scan_small scan_small_broken; do \
 	  printf '%s\n' $$(cat $(SCAN_CASE_DIR)/cells/cells.f) models/fakeram7_128x64.sv tests/cases/$$netlist.v \
 	    tb/mlse_scan_tb.sv > $(SCAN_CASE_DIR)/$$netlist.f; \
