@@ -128,8 +128,8 @@ proc net_driver {net} {
 # buffer starts at the SRAM on the input net of the nearest leaf buffer of its clock, as a leaf would, and moves one
 # level up the tree at a time, to the side of the buffer that drives that level, until its arrival is as near 40 ps
 # ahead of the mean as the levels allow. Beside the upper buffer it loads the shared net with its input pin alone,
-# and drives the wire to the SRAM itself. The SRAM's clock pin takes 25 fF, as much as a leaf's registers, so the
-# buffer is a strong one whatever the leaf's size.
+# and drives the wire to the SRAM itself. A level whose longer wire makes the SRAM later ends the climb. The SRAM's
+# clock pin takes 25 fF, as much as a leaf's registers, so the buffer is a strong one whatever the leaf's size.
 set sram_lead 40.0
 set dbu [$block getDbUnitsPerMicron]
 set means {}
@@ -181,7 +181,7 @@ foreach {inst clock_net} $rams {
     incr levels
     estimate_parasitics -placement
     set arrival [clock_report_arrival $clock ss [get_pins [$inst getName]/clk]]
-    if {$arrival < $target && $target - $arrival > [lindex $before 2] - $target} {
+    if {$arrival >= [lindex $before 2] || ($arrival < $target && $target - $arrival > [lindex $before 2] - $target)} {
       $input disconnect
       $input connect [lindex $before 0]
       $buffer setLocation {*}[lindex $before 1]

@@ -44,11 +44,12 @@ proc clock_port {net} {
   return [dict get $clock_of_net $net]
 }
 
-# Sort the scan flops by clock
+# Sort the scan flops by clock, spare flops aside
 set clock_of_net {}
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set clock [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $chain_counts $clock]} {
     error "scan_stitch: [$inst getName] is clocked from '$clock'"
