@@ -38,6 +38,11 @@ foreach inst [$block getInsts] {
   $second setPlacementStatus PLACED
 }
 
+# Place the spare clusters
+# They go in after the placer has spread the logic and ahead of repair, fixed and held, so that repair, legalization
+# and the clock tree work around them.
+source $::env(PROJECT_ROOT)/flow/spares.tcl
+
 # Repair slew, load and setup
 estimate_parasitics -placement
 buffer_ports
@@ -93,11 +98,38 @@ analyze_power_grid -net VDD
 analyze_power_grid -net VSS
 
 # Stop on an unconstrained endpoint, an illegal macro or an unconnected supply
-# The constraints are read again with scan_en held, as in sign-off's functional mode.
+# The constraints are read again with scan_en held, as in sign-off's functional mode. An idle spare flop has its
+# clock tied low, so its clock pin is the one unclocked register pin allowed. Every other line of the check stops
+# the stage.
 read_sdc $sdc
-if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
-  error "place: unconstrained endpoints or unclocked registers"
+with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints -no_clock}
+set heading ""
+set findings {}
+set idle_spares 0
+foreach line [split $setup_text "\n"] {
+  set line [string trim $line]
+  if {$line eq ""} continue
+  if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb heading]} continue
+  if {[string match "unclocked register*" $heading] && [regexp {^(spare_c\d+r\d+_\d+)/CLK$} $line -> name]} {
+    set driver ""
+    set clock_net [[[$block findInst $name] findITerm CLK] getNet]
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+      }
+    }
+    if {$driver ne "" && [string match TIELO* [$driver getName]]} {
+      incr idle_spares
+      continue
+    }
+  }
+  lappend findings "$heading: $line"
 }
+if {[llength $findings] > 0} {
+  error "place: [llength $findings] unconstrained endpoints, unclocked registers or other findings, first\
+    [lindex $findings 0]"
+}
+puts "place: every endpoint constrained, every register clocked but $idle_spares idle spare flops"
 foreach net {VDD VSS} {
   if {[check_power_grid -net $net] != 1} {
     error "place: $net is not connected as one grid"

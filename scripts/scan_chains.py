@@ -13,6 +13,10 @@ SCAN_FLOP = re.compile(r"^SDF[HL]")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE(HI|LO)")
+
+# Spare flops by instance name
+SPARE = re.compile(r"^spare_c\d+r\d+_\d+$")
 
 # Flop output delay of the simulation models, in ns
 FLOP_DELAY = "0.05"
@@ -445,9 +449,40 @@ def clock_root(design, drivers, inst):
     return None
 
 
+def tied(design, net):
+    """Return whether a net is a constant or is driven by a tie cell."""
+    if net.startswith("<constant "):
+        return True
+    return any(inst is not None and TIE.match(design.masters[inst]) and pin in ("H", "L")
+               for inst, pin in design.loads[net])
+
+
+def idle_spares(design, flops):
+    """Return the spare flops whose clock, scan input and scan enable are all tied, and the spares tied in part."""
+    idle = []
+    partial = []
+    for inst in flops:
+        if not SPARE.match(inst):
+            continue
+        pins = {pin: tied(design, design.pin_net(inst, pin)) for pin in ("CLK", "SI", "SE")}
+        if all(pins.values()):
+            idle.append(inst)
+        elif pins["CLK"]:
+            partial.append((inst, [pin for pin, value in pins.items() if not value]))
+    return idle, partial
+
+
 def trace(design):
     errors = []
     flops = sorted(inst for inst in design.masters if design.role(inst) == "flop")
+
+    # Leave the idle spare flops off the chains
+    # A spare flop that a change has put to use has its clock connected, and must then be on a chain.
+    spares, partial = idle_spares(design, flops)
+    for inst, loose in partial:
+        errors.append(f"{inst}: spare flop with its clock tied but {' and '.join(loose)} untied")
+    idle = set(spares)
+    flops = [inst for inst in flops if inst not in idle]
     inputs = sorted((port for port in design.port_direction if re.fullmatch(r"scan_in\[\d+\]", port)),
                     key=lambda port: int(port[8:-1]))
     if not inputs:
@@ -501,7 +536,7 @@ def trace(design):
         raise NetlistError("no scan_en port")
     enabled = reach(design, "scan_en")
     for inst in sorted(design.masters):
-        if design.role(inst) not in ("flop", "gate"):
+        if design.role(inst) not in ("flop", "gate") or inst in idle:
             continue
         net = design.pin_net(inst, "SE")
         if enabled.get(net) != {0}:
@@ -520,7 +555,7 @@ def trace(design):
                 f"{root} ({len(members)} flops)" for root, members in roots.items()))
         chain["clock"] = "/".join(sorted(str(root) for root in roots))
 
-    return chains, len(flops), errors
+    return chains, len(flops), spares, errors
 
 
 # Simulation models
@@ -591,7 +626,7 @@ def main():
         progress(f"{len(design.masters)} instances, {len(design.loads)} nets")
 
         # Trace and check
-        chains, total, errors = trace(design)
+        chains, total, spares, errors = trace(design)
     except (NetlistError, OSError) as error:
         print(f"scan_chains: error: {error}", file=sys.stderr)
         print("scan_chains: FAIL")
@@ -605,6 +640,7 @@ def main():
             chain["inverters"], chain["invert"], chain["clock"], chain["flops"][0], chain["flops"][-1])))
     chained = sum(len(chain["flops"]) for chain in chains)
     lines.append(f"{len(chains)} chains, {chained} of {total} scan flops")
+    lines.append(f"{len(spares)} idle spare flops off the chains, clock, scan input and scan enable tied")
     for line in lines:
         progress(line)
     for error in errors:

@@ -16,7 +16,7 @@ def move_west_pin(text):
     """Move west_in_valid from the west edge to the middle of the north edge."""
     die = [int(v) for v in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
                                      text).groups()]
-    pattern = re.compile(r"(- west_in_valid \+ NET .*?\+ PLACED \()\s*-?\d+\s+-?\d+\s*(\)\s+)\w+", re.S)
+    pattern = re.compile(r"(- west_in_valid \+ NET .*?\+ (?:PLACED|FIXED) \()\s*-?\d+\s+-?\d+\s*(\)\s+)\w+", re.S)
     moved, count = pattern.subn(rf"\g<1> {(die[0] + die[2]) // 2} {die[3]} \g<2>S", text, count=1)
     if count != 1:
         raise ValueError("west_in_valid not found among the pins")
@@ -32,9 +32,41 @@ def turn_output_buffer(text):
     return turned
 
 
+def remove_cluster(text):
+    """Remove the spare cluster in the middle of the core, its cells, ties and tie nets."""
+    cluster = "spare_c4r2"
+    text, cells = re.subn(rf"^\s*- {cluster}_\w+ \S+ \+ .*?;\n", "", text, flags=re.M)
+    text, nets = re.subn(rf"^\s*- {cluster}_(low\d*|high) .*?;\n", "", text, flags=re.M | re.S)
+    text = re.sub(rf"\(\s*{cluster}_\w+\s+\S+\s*\)\s*", "", text)
+    if cells == 0 or nets == 0:
+        raise ValueError(f"{cluster} not found among the components and nets")
+    return text
+
+
+def unfix_spares(text):
+    """Give every spare cell the placed status, so that legalization could move it."""
+    pattern = re.compile(r"^(\s*- spare_\w+ \S+ \+ )FIXED\b", re.M)
+    unfixed, count = pattern.subn(r"\g<1>PLACED", text)
+    if count == 0:
+        raise ValueError("no spare cell found among the components")
+    return unfixed
+
+
+def widen_die(text):
+    """Widen the die by one site on the east, as a floorplan sized from the netlist could."""
+    pattern = re.compile(r"(DIEAREA\s+\(\s*-?\d+\s+-?\d+\s*\)\s+\(\s*)(-?\d+)")
+    widened, count = pattern.subn(lambda match: f"{match.group(1)}{int(match.group(2)) + 54}", text, count=1)
+    if count != 1:
+        raise ValueError("no DIEAREA found")
+    return widened
+
+
 CASES = [
-    ("moved west pin", move_west_pin, "pin sides"),
-    ("mirrored OB", turn_output_buffer, "macro orientation"),
+    ("moved west pin", move_west_pin, "pin sides", "placed"),
+    ("mirrored OB", turn_output_buffer, "macro orientation", "placed"),
+    ("removed spare cluster", remove_cluster, "spare reach", "placed"),
+    ("unfixed spares", unfix_spares, "spare cells", "placed"),
+    ("die one site wider", widen_die, "footprint", "floorplan"),
 ]
 
 
@@ -44,18 +76,21 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF written by the placement stage")
     args = parser.parse_args()
 
-    with open(args.placed) as handle:
-        good = handle.read()
+    good = {}
+    for target in ("floorplan", "placed"):
+        with open(getattr(args, target)) as handle:
+            good[target] = handle.read()
     passed = 0
     failed = 0
     with tempfile.TemporaryDirectory() as folder:
-        for name, mutate, check in CASES:
+        for name, mutate, check, target in CASES:
             print(f"floorplan_bad_inputs: {name}")
             bad = os.path.join(folder, "bad.def")
             with open(bad, "w") as handle:
-                handle.write(mutate(good))
-            run = subprocess.run([sys.executable, CHECK, "--floorplan", args.floorplan, "--placed", bad],
-                                 capture_output=True, text=True)
+                handle.write(mutate(good[target]))
+            files = {"floorplan": args.floorplan, "placed": args.placed, target: bad}
+            run = subprocess.run([sys.executable, CHECK, "--floorplan", files["floorplan"], "--placed",
+                                  files["placed"]], capture_output=True, text=True)
             caught = run.returncode == 1 and f"check_floorplan: {check}: FAIL" in run.stdout
             for line in run.stdout.splitlines():
                 if ": FAIL" in line:
