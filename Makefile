@@ -90,7 +90,7 @@ $(STAMP_DIR)/route.sha: $(CTS_DB)
 $(STAMP_DIR)/finish.sha: $(ROUTE_DB)
 $(STAMP_DIR)/views.sha: $(FINAL_DB)
 
-.PHONY: all synth floorplan pdn place cts route finish views picture signoff sim lint equiv early check check-cases model-cases xcheck scan scan-cases registers \
+.PHONY: all synth floorplan pdn place cts route finish views picture signoff sim lint equiv early check check-cases model-cases xcheck xcheck-netlist xcheck-placed scan scan-cases registers \
   views-check views-cases unit eco eco-base eco-signoff eco-checks \
   function ci ci-steps tools-check FORCE
 FORCE:
@@ -119,12 +119,19 @@ picture: $(FINAL_DIR)/$(DESIGN).png
 $(FINAL_DIR)/$(DESIGN).png: $(FINAL_DEF) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IN=$(FINAL_DEF) OUT=$@ openroad -exit -no_init flow/image.tcl
 
+# Picture of the spare clusters, the SRAMs and nothing else, on the placed layout
+.PHONY: spares-picture
+spares-picture: $(BUILD_DIR)/spares.png
+
+$(BUILD_DIR)/spares.png: $(PLACE_DEF) flow/spares_image.tcl
+	QT_QPA_PLATFORM=offscreen IN=$(PLACE_DEF) OUT=$@ openroad -exit -no_init flow/spares_image.tcl
+
 # Full sign-off and the project's own checks on the final layout
 signoff: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) views picture
 	$(MAKE) views-check views-cases
 	$(MAKE) scan SCAN_DEF=$(FINAL_DEF) SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) xcheck model-cases registers
+	$(MAKE) xcheck xcheck-netlist model-cases registers
 	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF)
 	scripts/slvt_share $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
@@ -262,8 +269,13 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function
 
+# Four-state reset check of the placed netlist, as CI runs it
+xcheck-placed: $(PLACE_DB)
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD_DIR)/place.v
+
 # Continuous integration
-CI_STEPS := tools-check function model-cases xcheck registers unit scan-cases place check check-cases scan equiv early
+CI_STEPS := tools-check function model-cases xcheck registers unit scan-cases place check check-cases scan \
+  xcheck-placed equiv early
 
 ci-steps:
 	@echo $(CI_STEPS)
