@@ -93,3 +93,20 @@ reason = "the AHB reset is synchronized for assertion and release by its own two
 corner = "SS"
 sources.VDD = [["M9", 40.340, 6.350], ["M9", 88.940, 6.350], ["M9", 142.940, 6.350], ["M9", 191.540, 6.350], ["M9", 40.340, 56.350], ["M9", 88.940, 56.350], ["M9", 142.940, 56.350], ["M9", 191.540, 56.350], ["M9", 40.340, 106.350], ["M9", 88.940, 106.350], ["M9", 142.940, 106.350], ["M9", 191.540, 106.350]]
 sources.VSS = [["M9", 16.040, 31.350], ["M9", 64.640, 31.350], ["M9", 113.240, 31.350], ["M9", 167.240, 31.350], ["M9", 16.040, 81.350], ["M9", 64.640, 81.350], ["M9", 113.240, 81.350], ["M9", 167.240, 81.350], ["M9", 16.040, 131.350], ["M9", 64.640, 131.350], ["M9", 113.240, 131.350], ["M9", 167.240, 131.350]]
+
+# Release 1.2: power and area recovery, with slack kept for the next change
+[[goal]]
+figure = "power_mw"
+max = 52.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10170
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
