@@ -125,12 +125,13 @@ proc net_driver {net} {
 # Clock each SRAM 40 ps ahead of the registers at SS from a buffer of its own
 # The SRAM inputs need 50 ps of hold at every corner, which took 800 to 1,400 hold buffers when the SRAMs were
 # clocked at or after the registers' mean arrival, while their setup slack at SS was 318 ps or more. The SRAM's
-# buffer starts at the SRAM on the input net of the nearest leaf buffer of its clock, as a leaf would, and moves one
-# level up the tree at a time, to the side of the buffer that drives that level, until its arrival is as near 40 ps
-# ahead of the mean as the levels allow. Beside the upper buffer it loads the shared net with its input pin alone,
-# and drives the wire to the SRAM itself. A level whose longer wire makes the SRAM later ends the climb. The SRAM's
-# clock pin takes 25 fF, as much as a leaf's registers, so the buffer is a strong one whatever the leaf's size.
+# buffer starts at the SRAM on the input net of the nearest leaf buffer of its clock, as a leaf would, and is tried
+# up to three levels up the tree, each time beside the buffer that drives that level; it stays on the level whose
+# arrival is nearest 40 ps ahead of the mean. Beside the upper buffer it loads the shared net with its input pin
+# alone, and drives the wire to the SRAM itself, whose length can make a higher level later. The SRAM's clock pin
+# takes 25 fF, as much as a leaf's registers, so the buffer is a strong one whatever the leaf's size.
 set sram_lead 40.0
+set sram_levels 3
 set dbu [$block getDbUnitsPerMicron]
 set means {}
 foreach {inst clock_net} $rams {
@@ -167,30 +168,32 @@ foreach {inst clock_net} $rams {
   set input [$buffer findITerm A]
   estimate_parasitics -placement
   set arrival [clock_report_arrival $clock ss [get_pins [$inst getName]/clk]]
-  set levels 0
-  while {$arrival > $target} {
+  set tried [list [list 0 [$input getNet] [$buffer getLocation] $arrival]]
+  for {set level 1} {$level <= $sram_levels} {incr level} {
     set upper [net_driver [$input getNet]]
     if {$upper eq "" || [$upper findITerm A] eq "NULL" || [[$upper findITerm A] getNet] eq "NULL"} break
     set net [[$upper findITerm A] getNet]
     set tap [net_driver $net]
     if {$tap eq "" || [llength [$net getBTerms]] > 0} break
-    set before [list [$input getNet] [$buffer getLocation] $arrival]
     $input disconnect
     $input connect $net
     $buffer setLocation {*}[$tap getLocation]
-    incr levels
     estimate_parasitics -placement
     set arrival [clock_report_arrival $clock ss [get_pins [$inst getName]/clk]]
-    if {$arrival >= [lindex $before 2] || ($arrival < $target && $target - $arrival > [lindex $before 2] - $target)} {
-      $input disconnect
-      $input connect [lindex $before 0]
-      $buffer setLocation {*}[lindex $before 1]
-      incr levels -1
-      estimate_parasitics -placement
-      set arrival [clock_report_arrival $clock ss [get_pins [$inst getName]/clk]]
-      break
+    lappend tried [list $level $net [$buffer getLocation] $arrival]
+  }
+  set best_try [lindex $tried 0]
+  foreach try $tried {
+    if {abs([lindex $try 3] - $target) < abs([lindex $best_try 3] - $target)} {
+      set best_try $try
     }
   }
+  lassign $best_try levels net place arrival
+  $input disconnect
+  $input connect $net
+  $buffer setLocation {*}$place
+  estimate_parasitics -placement
+  set arrival [clock_report_arrival $clock ss [get_pins [$inst getName]/clk]]
   puts [format "cts: [$inst getName] on its own buffer %d levels above [$best getName], %.1f ps from the mean at SS" \
     $levels [expr {$arrival - [dict get $means $clock]}]]
 }
