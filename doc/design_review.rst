@@ -15,6 +15,11 @@ specification and interface alone. Each fault was in the text; the RTL of the
 patch already behaved as the fix now states, and the covering test is in the
 patched testbench (``+test=registers`` runs ``test_loaded`` after
 ``test_registers``) or the patched register unit bench.
+Rows R30 to R39 come from a review of the plan of recovery of release 1.2
+(Power and area recovery in the specification's floorplan section) against the
+requirements alone, before the recovery was built. Runs 13 to 17 are the
+builds of the recovery (``runs/010_recovery.rst``), and runs 18 and 19 the
+candidate with the spare cells and the release run (``runs/011_release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +330,125 @@ patched testbench (``+test=registers`` runs ``test_loaded`` after
      - Bench run ``registers`` (write cut at the first edge of the internal
        reset by a master outside the reset, alone and with ``rst_n``: the
        byte changes and ``loaded`` stays 0 until it is written again).
+   * - R30
+     - Synthesis gates every group of 8 bits under one enable, port registers
+       included. A port register behind a gate is clocked a gate delay later,
+       and its enable is checked at the gate's earlier clock pin, so a port
+       path could lose that delay from its budget.
+     - serious
+     - Port registers may sit behind a gate: 384 table bytes on
+       ``ahb_hwdata`` (behind the RTL table gate since release 1.0), 3
+       ``ahb_hrdata`` and 1 ``east_dec_data`` register in run 14, none on
+       the west ports. The tree stage stops when a west or east port register
+       is more than 30 ps from the mean arrival, and sign-off holds every port
+       group to 30 ps and times each gate's enable at its own clock pin.
+     - Sign-off's clocks and slack checks in run 15 (port registers within
+       the limit, gating checks met) and the tree stage's own check in every
+       run.
+   * - R31
+     - Each synthesis gate makes a small leaf of its own, so a chain that is
+       stitched leaf by leaf crosses more leaves, and gated and free leaves
+       differ in insertion delay, so functional hold paths between them need
+       padding.
+     - serious
+     - The second stitch groups flops by the net at their clock pin, so a
+       gated leaf is a leaf of its own. The counts are measured, not assumed:
+       scan-hop hold buffers fell from 4,543 (run 12) to 940 (run 13) and 916
+       (run 15), while functional hold buffers rose from 911 to 1,819 (run
+       15), and the tree from 455 to 1,265 buffers.
+     - Breakdown of runs 12, 13 and 15 in ``runs/010_recovery.rst``.
+   * - R32
+     - The hold margin was derived from one worst path, and leaves 1.7 ps over
+       the goal of 10 ps at FF in run 12; the measures change which paths are
+       worst.
+     - serious
+     - The hold margin is not lowered; it stays at 20 ps, so the risk of a
+       smaller margin does not arise, and every run is judged by sign-off's
+       hold at FF against the goal. The correlation was compared at the worst
+       ends of each stage, not endpoint by endpoint; that is listed as open.
+     - Sign-off hold at FF: 11.7 ps (run 12), 15.9 ps (run 15); the goal in
+       ``signoff/mlse.toml``.
+   * - R33
+     - The setup margin had no measured basis, and giving slack back for power
+       could leave a wall of paths at the margin that the next change would
+       need.
+     - serious
+     - The margin is 15 ps on the repaired global routes, from run 12, where
+       sign-off read the worst end 15.5 ps above that estimate. Slack is given
+       back only above the margin (setup repair's slack spending). A separate
+       power recovery pass after repair changed nothing (run 16) and is not
+       used. The goal of 25 ps at SS keeps room for the next change.
+     - Sign-off setup at SS: +56.5 ps (run 12), +33.9 ps (run 15); the goal
+       in ``signoff/mlse.toml``.
+   * - R34
+     - Clocking the SRAMs one tree level early trades unmeasured input setup
+       for part of their hold, and one level differs from macro to macro.
+     - serious
+     - The SRAM input setup slack was measured first: 318 ps or more at SS in
+       run 12. Each SRAM moves up the tree one level at a time to the level
+       whose arrival is nearest 40 ps ahead of the mean, measured at each
+       step, and its buffer stands beside the tree buffer that it taps, so
+       the shared net sees one input pin. The arrivals came out 30 to 107 ps
+       ahead at SS (run 15). The SRAM timing is an estimate, from a typical
+       view only.
+     - Run 15: SRAM input hold buffers 709 (1,378 in run 13), sign-off slack
+       met at every corner, and the west port registers within 16.8 ps of the
+       mean after a first try that put them at 34 ps.
+   * - R35
+     - The synthesis gates' test enables are tied low and connected to
+       ``scan_en`` later; a gate that is missed passes the equivalence proof,
+       which holds ``scan_en`` at 0, and may pass the shift simulation.
+     - serious
+     - The floorplan stage stops if any clock gate's test enable is not on
+       ``scan_en`` once it has connected them, and removes the tie cells. The
+       scan tracer checks that the test enable of every clock gate in the
+       netlist reaches ``scan_en``.
+     - Floorplan log of every run (748 gates opened), ``make scan`` on the
+       final netlist, and the tracer's bad case
+       ``tests/cases/scan_small_gate_tied.v``, which must fail.
+   * - R36
+     - A synthesis gate on a crossing's destination, with an enable from the
+       other clock, would sample that enable asynchronously.
+     - serious
+     - Synchronizer stages have no enable and get no gate. The gated groups
+       are each in one clock domain: the register block's tables load from
+       AHB writes in ``hclk``, and the units' tables from the copy index in
+       ``clk``. Sign-off's crossings check reads the final netlist with its
+       gates.
+     - Sign-off's crossings check in run 15.
+   * - R37
+     - A synthesis gate whose enable is unknown after reset makes its whole
+       group unknown in a four-state netlist simulation, where the
+       multiplexer held its reset value; the RTL's reset check cannot see it.
+     - minor
+     - The four-state reset bench also runs on the final netlist with the
+       kit's cell models (``make xcheck-netlist``, in ``make signoff``), and
+       on the placed netlist in CI. The gate is treated as any other change
+       of the netlist: the locked benches on the netlists (sign-off's
+       ``gatesim``), the unit benches, equivalence and the mutant bars all
+       run.
+     - ``make xcheck-netlist`` on run 15's final netlist: 0 errors; on a copy
+       with the west decision valid flop's input unknown: 1,200 errors, XCHECK
+       FAIL.
+   * - R38
+     - The ports are drawn from the pin table and checked against the same
+       table, so a table that lost a shape would pass both; the power grid's
+       straps and the scan chain order are not covered.
+     - serious
+     - The table was checked against the LEF of release 1.1 itself (181 pins
+       and 499 shapes, VDD and VSS with their strap pins included). The grid
+       script is unchanged from release 1.1, and the strap pins are in the
+       table. The chains keep their ports, but their order changes, which the
+       integration notes state.
+     - ``make views-check`` on release 1.1's views and on every build, and
+       the bad copies of ``views_bad_inputs.py`` (a moved pin, a pin on
+       another layer, a changed outline).
+   * - R39
+     - The plan's figures do not add up: the gains are gross, the gates' own
+       area and power and the spare cells are not counted, and the baseline's
+       differences from release 1.1 are not explained.
+     - minor
+     - The run records give the net figure of each run by group against
+       run 12, and run 12's record explains its differences from release 1.1.
+       The utilization is stated from the run that reached it.
+     - ``runs/009_baseline.rst`` and ``runs/010_recovery.rst``.

@@ -670,7 +670,7 @@ The floorplan stage builds the core of release 1.1 (494 rows of 3,705 sites)
 and draws every port with the place, layer and shape that it has in the LEF of
 release 1.1 (``doc/pins_1.1.tsv``, generated from that LEF by
 ``scripts/pin_table``). The utilization is then a result: 43.9% for the
-netlist of release 1.2, against 46% at RTL freeze. The views check compares
+floorplanned netlist of run 15, against 46% at RTL freeze. The views check compares
 the LEF of every build with the same table and fails on any difference.
 
 Power and area recovery
@@ -699,32 +699,236 @@ cause that the breakdown of run 12 shows.
    * - repair margins kept where the measured difference needs them
      - see below
      - none by itself; it bounds the next measure
-   * - power recovery after repair on the global routes
+   * - setup repair to a margin of 15 ps, the slack above it given back
      - 5,078 setup repair cells (2.4 mW) and 0.44 mW of SLVT leakage, sized
-       for a margin that the routed block does not use
-     - cells sized down and moved to a higher threshold voltage where setup
-       keeps its margin
-   * - SRAM clock taken one tree level earlier
-     - 809 to 1,378 hold buffers on the SRAM inputs, whose hold time is 50 ps
+       for a margin of 30 ps that sign-off reads 15.5 ps better
+     - fewer repair cells, cells sized down and moved to a higher threshold
+       voltage where setup keeps its margin
+   * - each SRAM clocked about 40 ps ahead of the registers
+     - 809 hold buffers on the SRAM inputs, whose hold time is 50 ps, while
+       their setup slack at SS is 318 ps or more
      - fewer buffers on the SRAM inputs, paid for by input setup slack
 
 Repair keeps 20 ps of hold in hand. In run 12 hold repair aimed at 20 ps, the
 flow's own extraction of the routed block read 12.8 ps and sign-off 11.7 ps at
 FF: the placement and global-route estimates lose about 7 ps to the routed
 wires, and sign-off's extraction about 1 ps more. The release goal of 10 ps at
-FF leaves no room for a smaller margin. The setup margin of 30 ps is likewise
-set against the goal of 25 ps at SS and the difference between the router's
-estimate and sign-off's extraction, and power recovery gives away only the
-slack above it.
+FF leaves no room for a smaller margin. Setup repair keeps 15 ps in hand: in
+run 12 it read +41.0 ps on the repaired global routes and sign-off +56.5 ps,
+so a margin of 15 ps there stands for about 30 ps at sign-off, against the
+goal of 25 ps. Setup repair gives the slack above its margin back for power
+and area, by smaller cells and higher threshold voltages.
+
+Each SRAM's clock buffer starts on the input net of the nearest leaf buffer
+and moves up the tree one level at a time, beside the buffer that drives that
+level, to the level whose arrival at SS is nearest 40 ps ahead of the mean
+register arrival. One level is 20 to 50 ps, so the SRAMs come out 30 to 110 ps
+ahead. The SRAMs' input setup slack at SS was 318 ps or more in run 12, and
+their outputs gain what their inputs lose.
 
 The recovery changes no RTL. Synthesis gating, the new chain order and the
-repair settings each leave the netlist equal to the RTL by proof, and the
-scan shift simulation runs through every chain of the final netlist.
+repair settings each leave the netlist equal to the RTL by proof, the scan
+shift simulation runs through every chain of the final netlist, and the
+four-state reset bench runs on the final netlist as well as on the RTL.
 
 Spare cells
 ~~~~~~~~~~~
 
-(to be written)
+The base layers carry 50 clusters of spare cells, so that a small fix can be
+made later in the metal layers alone. Each cluster holds 24 spare gates and
+flops and 5 tie cells. Every spare input is tied, every spare output is open,
+and the cells are fixed and held against the flow's repairs. The spares must
+be at least 1% of the placed cells (taps and fill aside). The 1,200 spares are
+1.84% of the 65,326 placed cells of run 18, and with their ties they take
+151.6 um2.
+
+Grid
+^^^^
+
+The clusters stand on a grid of 9 columns and 6 rows over the core, with a
+pitch of 22.23 um both ways, the core's width and height divided by 9 and 6.
+The first grid point lies half a pitch in from the core's lower left corner,
+at (14.36, 13.28) um. A cluster is named after its column and row, from
+``c0r0`` at the south-west to ``c8r5`` at the north-east.
+
+The four grid points that fall on an SRAM have no cluster: ``c1r0`` (IB2 and
+IB3), ``c1r5`` (IB0 and IB1), ``c8r0`` (SB1) and ``c8r5`` (SB0). A grid point
+in an SRAM's keep-out, in a hold-buffer channel or on a tap moves to the
+nearest sites where the whole cluster fits. ``c2r0`` and ``c2r5`` move 5.4 um
+east, out of the channels in front of IB3 and IB1, and no other cluster moves
+more than 1.4 um.
+
+Distance is measured in a straight line from a point of the rows to the centre
+of the nearest cluster, the centre of the box around its cells. No point of
+the standard-cell rows may lie more than 20 um from a cluster. The farthest
+point is 18.97 um from ``c7r5``, in the top row of the hold-buffer channel west
+of SB0, at (185.49, 135.41) um.
+
+A cluster fills four rows, 2.92 um wide and 1.08 um high. The cells of each
+row abut, and their orientation follows the row.
+
+Cells
+^^^^^
+
+Every cluster has the same cells, numbered in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - numbers
+     - cell
+     - per cluster
+     - in the block
+     - inputs tied
+   * - 0 to 1
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 100
+     - low
+   * - 2 to 7
+     - ``INVx2_ASAP7_75t_R``
+     - 6
+     - 300
+     - low
+   * - 8
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 50
+     - high
+   * - 9
+     - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - 50
+     - high
+   * - 10 to 12
+     - ``NAND2x1_ASAP7_75t_R``
+     - 3
+     - 150
+     - low
+   * - 13 to 16
+     - ``NOR2x1_ASAP7_75t_R``
+     - 4
+     - 200
+     - high
+   * - 17 to 18
+     - ``AOI21x1_ASAP7_75t_R``
+     - 2
+     - 100
+     - low
+   * - 19
+     - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - 50
+     - low
+   * - 20
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 50
+     - low
+   * - 21
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 50
+     - low
+   * - 22
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - 50
+     - low
+   * - 23
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 50
+     - high
+
+The mix is weighted by the patch of release 1.1 and by the usual small fixes.
+That patch added 256 gates, 48 ``hclk`` scan flops, four clock leaf buffers and
+twelve repair buffers. Most of its gates were inverters, OR gates of two to
+five inputs and AO21, which a metal-only change has to build from the spare
+gates. Rebuilt that way, the patch takes 633 spare cells: 38% inverters, 26%
+NOR2, 14% NAND2, 9% AOI21, 8% flops, 2.5% buffers and 3% AO22, OAI21, OAI22 and
+AOI22. The mix keeps the patch's order (inverters, then NOR2 and NAND2, then
+AOI21) with less weight on its inverters and NOR2, and has one each of XOR2,
+OAI21, AOI22, OAI22 and AO22, which the usual fixes need and the patch used
+little or not at all. ASAP7 has no 2-input multiplexer, so AO22 with a spare
+inverter on the select takes its place. The two buffers serve as a repair
+buffer and, for a few new flops, as a clock leaf buffer. Every spare is RVT,
+the flavor of the block's scan flops and the one of its three flavors that
+leaks least. Each gate has the smallest drive that repair may use, but the
+inverter has x2, for the longer wires of a change, and the second buffer x4.
+
+A fix that needs more cells than one cluster holds takes them from its
+neighbours, since a cluster inside the grid has eight others within 32 um.
+
+Ties and names
+^^^^^^^^^^^^^^
+
+All inputs of a cell are tied alike, to the level at which the kit's Liberty
+gives the cell its least leakage. NOR2, AO22 and the buffers are tied high and
+every other cell low, the spare flop's CLK included. Each row of a cluster has
+a ``TIELOx1_ASAP7_75t_R`` for the low inputs of that row, and one
+``TIEHIx1_ASAP7_75t_R`` serves the 14 high inputs of the whole cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - name
+   * - spare cell
+     - ``spare_c<column>r<row>_<number>``, for example ``spare_c4r2_13``
+   * - low tie of row 0 to 3 and its net
+     - ``spare_c4r2_tielow0`` on ``spare_c4r2_low0``
+   * - high tie and its net
+     - ``spare_c4r2_tiehigh`` on ``spare_c4r2_high``
+
+The place stage writes ``reports/spares.rpt`` with the centre of every cluster
+and how far it moved from its grid point.
+
+Placement and hold
+^^^^^^^^^^^^^^^^^^
+
+The place stage puts the clusters in after the timing-driven global placement
+and the synchronizer step, and ahead of repair. Their cells are placed FIRM,
+which the DEF writes as FIXED, and the cells, the ties and the tie nets are
+dont_touch. The dont_touch flag is kept in the database only, so a check on a
+DEF finds the spares by their names and their FIXED status. Repair, detailed
+placement, mirroring and the clock tree stage leave the spares with their
+masters, places and orientations, from placement to the final layout.
+
+Repair would give most tied pins a tie cell of its own and says that it cannot
+(RSZ-9918 in the logs of the place, clock tree and route stages), because the
+spares are held. This warning is expected.
+
+Spare flops
+^^^^^^^^^^^
+
+The spare flops are on no clock leaf and on no scan chain. Their CLK, D, SI and
+SE pins are tied low, so they draw no clock power, and the clock tree builder
+never sees them, which also keeps dont_touch from stopping it (ODB-0370). An
+idle spare flop is the only register without a clock that the place stage
+accepts. The scan tracer and ``scripts/check_floorplan`` count idle spare flops
+apart from the chains, and they fail a spare flop whose clock is tied while its
+SI or SE is not.
+
+Using a spare
+^^^^^^^^^^^^^
+
+To use a spare gate, you clear dont_touch on the cell and on its tie net, take
+its input pins off the tie net and connect them and the output to the nets of
+the fix. The other cells stay on their ties. The changed nets are then routed
+incrementally, and the base layers stay as they were.
+
+A spare flop takes five connections. You connect CLK to the leaf net of its
+clock nearest to the flop (a net driven by a leaf buffer of that clock's tree),
+and SE to the ``scan_en`` net of the flops around it. D and QN go to the fix.
+The flop then joins a chain of its clock in one hop. You take the SI net of a
+flop on a leaf near the spare, connect that net to the spare's SI, and connect
+the spare's QN to that flop's SI. A ``clk`` flop goes on one of the
+shorter chains, because the chains of a clock may differ by one flop at most.
+The chain then has one flop more, and since every scan flop inverts, the bit
+at its ``scan_out`` port changes polarity. Once its clock is connected, the
+scan tracer and the floorplan check hold the flop to the chains like every
+other, so a used spare flop must be put on a chain.
 
 Power grid
 ----------
