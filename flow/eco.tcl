@@ -305,6 +305,7 @@ set enable_nets {}
 set checked {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [$inst getName] in $added_names} continue
+  if {[string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   if {![dict exists $checked [$net getName]]} {
     dict set checked [$net getName] 1
@@ -458,10 +459,10 @@ repair_design
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 20
 foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+  $inst setDoNotTouch [string match spare_* [$inst getName]]
 }
 foreach net [$block getNets] {
-  $net setDoNotTouch 0
+  $net setDoNotTouch [string match spare_* [$net getName]]
 }
 
 # Legalize the repair buffers, again with the start cells held
