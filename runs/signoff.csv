@@ -5,19 +5,19 @@ mlse,bench_latency_max_cycles,996
 mlse,bench_steady_end_ns,1369.9
 mlse,bench_steady_start_ns,801
 mlse,bench_symbols_per_cycle_per_unit,0.75
-mlse,cell_area_um2,10557.6
+mlse,cell_area_um2,9877.37
 mlse,core_area_um2,26685.3
 mlse,die_area_um2,28441.9
 mlse,excepted_endpoints,48
 mlse,exceptions,22
-mlse,hold_slack_ns,0.015838
+mlse,hold_slack_ns,0.015517
 mlse,max_delays_ns,1.111
 mlse,period_ns,1.111
-mlse,power_mw,55.1643
-mlse,setup_slack_ns,0.052601
-mlse,synth_cells,64510
-mlse,timed_endpoints,47101
-mlse,wire_length_um,435454
+mlse,power_mw,51.9793
+mlse,setup_slack_ns,0.041671
+mlse,synth_cells,56551
+mlse,timed_endpoints,48333
+mlse,wire_length_um,365526
 mlse_eco1,bench_cycles,5158
 mlse_eco1,bench_latency_first_max_cycles,981
 mlse_eco1,bench_latency_max_cycles,996
