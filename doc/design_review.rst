@@ -18,8 +18,8 @@ patched testbench (``+test=registers`` runs ``test_loaded`` after
 Rows R30 to R39 come from a review of the plan of recovery of release 1.2
 (Power and area recovery in the specification's floorplan section) against the
 requirements alone, before the recovery was built. Runs 13 to 17 are the
-builds of the recovery (``runs/010_recovery.rst``), and runs 18 and 19 the
-candidate with the spare cells and the release run (``runs/011_release.rst``).
+builds of the recovery (``runs/010_recovery.rst``), run 18 the candidate with
+the spare cells, and runs 19 and 20 the release runs (``runs/011_release.rst``).
 
 .. list-table::
    :header-rows: 1

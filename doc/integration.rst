@@ -15,6 +15,74 @@ that run 7 did not measure say where they come from. The kit's SRAM has a
 timing view for the typical corner only and an empty layout. Every figure that
 rests on them is marked as an estimate.
 
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1 and replaces it in the lane
+without a floorplan change. The outline (206.55 x 137.70 um), every pin with
+its layer, place, shape and order along its edge, the supply pins and straps
+of the power grid, the clocks, the modes and the port budgets are those of
+release 1.1; the views check compares the LEF of every build with the pin
+table of release 1.1 (``doc/pins_1.1.tsv``). Software sees no change. Take
+the hand-off views from ``build/mlse/views`` (see :doc:`release`).
+
+The base has 1,200 spare cells in 50 clusters over the core, with their inputs
+tied and their outputs open, so a small change can be made in the metal layers
+alone. The specification's Spare cells says how each kind is connected.
+
+Three things change for the lane:
+
+* Power falls. One copy takes 51.98 mW on the workload at SS, against 55.19 mW
+  in release 1.1, and a lane of 14 copies 727.7 mW against 772.7 mW. The seven
+  SRAMs' estimate of 28.44 mW is unchanged.
+* The clock arrives later at the registers, since the clock gates that
+  synthesis adds make the tree deeper. Balance the lane's clock to the new
+  mean arrival in the table below, which run 20's final layout gives by the
+  router's extraction; the Liberty views carry the new insertion tables.
+* The scan chains keep their ports and their clocks (seven ``clk`` chains of
+  1,581 or 1,582 flops and one ``hclk`` chain of 452), but the order of the
+  flops in them differs from release 1.1, so test patterns must be generated
+  again from the netlist. The spare flops are on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean register arrival, release 1.2
+     - Liberty least insertion
+     - Liberty greatest insertion
+     - release 1.0 and 1.1 mean
+   * - ``clk``
+     - SS
+     - 344.2 ps
+     - 217.4 ps
+     - 358.7 ps
+     - 297.6 ps
+   * - ``clk``
+     - FF
+     - 182.7 ps
+     - 126.7 ps
+     - 198.5 ps
+     - 162.5 ps
+   * - ``hclk``
+     - SS
+     - 219.5 ps
+     - 182.7 ps
+     - 207.8 ps
+     - 146.2 ps
+   * - ``hclk``
+     - FF
+     - 114.4 ps
+     - 97.0 ps
+     - 110.2 ps
+     - 74.3 ps
+
+The registers on port paths stand within 6.1 ps of the mean in sign-off's
+clocks check of run 20 (SS), whose mean arrivals are 344.9 ps (``clk``) and
+218.7 ps (``hclk``) at SS and 183.5 ps and 114.1 ps at FF. Figures in the rest of this page that run 20 did not
+change are those of release 1.0, as they say.
+
 Release 1.1
 -----------
 
@@ -23,7 +91,7 @@ routed 1.0 database: each of the 48 table entries has a loaded flag, and the
 block refuses an enable until every entry has been written since the last AHB
 reset. Ports, pins, outline, macros and the placement of every 1.0 cell are
 unchanged, so a lane floorplan built for 1.0 takes 1.1 as it is. Take the
-hand-off views of 1.1 from ``build/eco1/`` (see :doc:`release`).
+hand-off views of 1.1 from ``build/eco1/`` of its commit (see :doc:`release`).
 
 What software sees:
 
@@ -58,8 +126,8 @@ An enable that ends with ERROR means that an entry was not written since the
 last AHB reset: write the tables again. Release 1.0 accepted such an enable
 and decided from undefined entries.
 
-The 1.0 database has no spare cells, so no change to it can be made in the
-metal layers alone. The ECO added 320 cells (the 48 flags and their logic, four
+The 1.0 and 1.1 databases have no spare cells, so no change to them can be
+made in the metal layers alone; the release 1.2 base has them. The ECO added 320 cells (the 48 flags and their logic, four
 clock leaf buffers and twelve repair buffers) on free sites beside the AHB
 register logic along the south edge, removed 28 gates of the replaced logic,
 and routed the touched nets again. The ``hclk`` scan chain grew from 404 to 452
@@ -395,6 +463,10 @@ held high.
 
 Power
 -----
+
+Release 1.2 takes 51.98 mW on the workload at SS, 727.7 mW for a lane of 14
+copies, of which the SRAMs' estimate is 28.44 mW a copy (run 20, see Release
+1.2 above). The table below gives release 1.0.
 
 The sign-off power check of run 7 ran the bench run ``workload``, the
 sustained workload of the testbench, on the final netlist with its extracted

@@ -1,6 +1,71 @@
 Releases
 ========
 
+Each release is a commit. A checkout of it rebuilds the release from the
+repository and the installed tools, and its own documents name the runs that
+signed it off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - sign-off configuration
+     - rebuild from a checkout of the commit
+   * - 1.2
+     - ``9dc5aa2``
+     - ``signoff/mlse.toml``
+     - ``make signoff`` (views in ``build/mlse/views``)
+   * - 1.1
+     - ``d64c420``
+     - ``signoff/mlse_eco1.toml``
+     - ``make signoff`` builds 1.0 and then the ECO; ``make
+       build/eco1/views/stamp`` builds the 1.1 views alone
+       (``build/eco1/views``)
+   * - 1.0
+     - ``df05afd``
+     - ``signoff/mlse.toml``
+     - ``make signoff`` (views in ``build/mlse/views``)
+
+``make signoff`` also runs ``signoff lock``, which compares the checkout with
+the locked limits and testbench beside it. Those of a later release differ
+from an older commit's, so with the current lock an older release rebuilds in
+full and passes every check but the lock. The 1.1 views were rebuilt this way
+from a clean checkout of ``d64c420`` on the day of release 1.2, and their LEF
+is the source of ``doc/pins_1.1.tsv``.
+
+Release 1.2
+-----------
+
+Release 1.2 of IRURTZUN-MLSE is commit ``9dc5aa2``. It is a new base with
+the function of release 1.1, built from RTL by the full flow, with less power
+and area and with spare cells, so that the next small change can be made in
+the metal layers. The loaded flags of release 1.1 are folded into
+``rtl/mlse_regs.sv`` and the benches, and the 1.1 patch and its targets are
+retired. The RTL is otherwise that of release 1.1: the recovery lies in
+synthesis, scan stitching, the clock tree and repair (see the specification's
+Power and area recovery).
+
+The block replaces release 1.1 in the lane without a floorplan change: the
+outline, every pin with its layer, place and order, the power straps and the
+supply pins, the clocks, modes and port budgets are those of release 1.1, and
+the views check compares the LEF with the pin table of release 1.1. The clock
+insertion delay is not kept: :doc:`integration` gives the new mean arrival to
+which the lane's clock must be balanced, and the new scan chain order.
+
+Run 20 is its release run: a clean checkout of abc2ac8, whose build inputs are
+those of 9dc5aa2, built with ``make finish THREADS=8`` and signed off with
+``make signoff THREADS=4 SIGNOFF_ARGS=--record``. Every own check passed (the
+views check with the pin table, its bad copies, scan shift, the four-state
+reset of the RTL and of the final netlist, the floorplan check with the
+spare cells, SLVT share), and sign-off ended ``SIGNOFF PASS mlse: 28 passed``
+with all six goals met: 51.98 mW on the workload at SS (goal 52.5), cell
+area 9,877.4 um2 (goal 10,170), setup +41.7 ps at SS (goal +25) and hold
++15.5 ps at FF (goal +10). 9dc5aa2 adds the run's record
+(``runs/signoff.csv``) and nothing else; ``runs/011_release.rst`` holds the
+run's verdict and tables. The views are in ``build/mlse/views`` after ``make
+signoff`` (or ``make views``).
+
 Release 1.1
 -----------
 

@@ -129,3 +129,93 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 13,212
      - :doc:`008_eco`
+   * - 12
+     - a500c6d
+     - folded base of release 1.2 by the 1.1 flow, SIGNOFF PASS (the baseline)
+     - +56.5
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 13,221
+     - :doc:`009_baseline`
+   * - 13
+     - 46c829f and later 5e7eae4, c9bfede
+     - synthesis clock gates, second scan stitch; power check 54.00 mW
+     - +50.7 (flow)
+     - 0
+     - +15.9 (flow)
+     - 0
+     - 0
+     - 12,638
+     - :doc:`010_recovery`
+   * - 14
+     - 888dc68
+     - ports drawn from the 1.1 pin table; flow to GDS
+     - +38.0 (flow)
+     - 0
+     - +15.7 (flow)
+     - 0
+     - 0
+     - 12,504
+     - :doc:`010_recovery`
+   * - 15
+     - c9bfede
+     - SRAM clock lead, setup margin 15 ps; sign-off: all but the record passed, 52.40 mW
+     - +33.9
+     - 0
+     - +15.9 (FF)
+     - 0
+     - 0
+     - 12,418
+     - :doc:`010_recovery`
+   * - 16
+     - not kept
+     - a power recovery pass after global-route repair; route stage only, no cell changed
+     - +29.8 (flow)
+     - 0
+     - +16.1 (flow)
+     - 0
+     - 0
+     - 12,418
+     - :doc:`010_recovery`
+   * - 17
+     - 32777e4
+     - synthesis with a price on power; power check 52.00 mW
+     - +33.5 (flow)
+     - 0
+     - +17.7 (flow)
+     - 0
+     - 0
+     - 12,405
+     - :doc:`010_recovery`
+   * - 18
+     - ba13415
+     - candidate with the spare cells; sign-off up to LVS, own checks passed
+     - +41.7
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - 12,494
+     - :doc:`011_release`
+   * - 19
+     - ba13415
+     - first release run from a clean checkout; cut off by a machine stop during sign-off, no verdict
+     - +41.7
+     - 0
+     - +15.5 (FF)
+     - 0
+     - not run
+     - 12,494
+     - :doc:`011_release`
+   * - 20
+     - abc2ac8 (release 1.2 is 9dc5aa2)
+     - release run from a clean checkout, SIGNOFF PASS with the goals met
+     - +41.7
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - 12,494
+     - :doc:`011_release`

@@ -6,111 +6,186 @@ four-state trellis decoders that use per-survivor decision feedback, and returns
 six 2-bit symbols per cycle to the equalizer (west) and to the FEC (east). It is
 one flat ASAP7 block with a 900 MHz core clock, a 250 MHz AHB-Lite register
 clock and seven 128x64 SRAMs. The RTL is frozen at six decoder units. Release
-1.1 adds loaded flags for the decision tables, made as an ECO on the routed
-database of release 1.0.
+1.2 is a new base with the function of release 1.1, built from RTL, with less
+power and area and with spare cells for the next change.
 
 ![Routed layout](doc/img/layout.png)
 
-The picture shows the routed block of run 7: input banks at the west end of the
-north and south edges, survivor banks in the east corners and the output buffer
-in the middle of the east edge. It is `make picture` reduced to 700 pixels and
-16 colours.
+The picture shows the routed block of run 20: input banks at the west end of
+the north and south edges, survivor banks in the east corners and the output
+buffer in the middle of the east edge. It is `make picture` reduced to 700
+pixels and 16 colours.
 
-**Status:** release 1.1 is signed off. `make signoff` builds and signs off the
-release 1.0 database (configuration `signoff/mlse.toml`) and then the ECO of
-release 1.1 on it (`signoff/mlse_eco1.toml`), and gives SIGNOFF PASS for both
-in both modes (`func` and `shift`), with the project's own checks passed on
-both. Run 10 built both from a clean checkout of commit
-`54bea40` with `make signoff THREADS=8 ECO_SIGNOFF_ARGS=--record` in 71
-minutes: SIGNOFF PASS for release 1.0 with run 8's record compared, and SIGNOFF
-PASS for the ECO, which wrote the ECO's record. Run 11 then signed the ECO off again on commit
-`d64c420` with that record compared: SIGNOFF PASS, 30 checks passed.
+**Status:** release 1.2 is signed off. `make signoff` builds the block from RTL
+to GDS and views, runs the project's own checks and gives SIGNOFF PASS in both
+modes (`func` and `shift`) with the release 1.2 goals met. Release 1.2 is
+commit `9dc5aa2`. Run 20 built it from a clean checkout of commit `abc2ac8`,
+whose build inputs are the same, with `make finish THREADS=8` and `make signoff
+THREADS=4 SIGNOFF_ARGS=--record`: every own check passed, and sign-off ended
+`SIGNOFF PASS mlse: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`, with all six goals met. Its record is
+`runs/signoff.csv`. No sign-off item is pending (there is no
+`signoff/pending`), and `tb/pending` holds only its locked row `*`.
 
 ## Targets
 
-Figures are from the ECO's sign-off in run 9 (commit `05ba8d1`, the ECO built
-in the working tree from the 1.0 database of run 7) and are equal in run 10,
-the release run of commit `54bea40` from a clean checkout. Runs are described
-in [runs/index.rst](runs/index.rst) and [runs/008_eco.rst](runs/008_eco.rst).
+Figures are from run 20, the release run of commit `abc2ac8` from a clean
+checkout (release 1.2 is `9dc5aa2`, which adds its record), with the same
+figures as run 18. Runs are
+described in [runs/index.rst](runs/index.rst) and
+[runs/011_release.rst](runs/011_release.rst).
 
 | target | required | measured | state |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns | +52.6 ps | met |
-| hold at SS, TT and FF, 8 ps uncertainty | met | +15.8 ps (FF) | met |
-| ECO: setup at SS | at least +47.6 ps (1.0 less 5 ps) | +52.6 ps | met |
-| ECO: hold at FF | at least +10.8 ps (1.0 less 5 ps) | +15.8 ps | met |
-| ECO: cells added | at most 338 (patch of 304 cells, leaf buffers, a tenth for repair) | 320 | met |
-| ECO: nets rerouted | at most 608 (twice the patch) | 563 | met |
-| ECO: frozen 1.0 layout | ports, pins, pin order, outline, placement, clock tree | no start cell moved; 28 removed gates and 52 clock tree sinks and buffers listed | met |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.111 ns, and at least +25 ps (release 1.2) | +41.7 ps | met |
+| hold at SS, TT and FF, 8 ps uncertainty | at least +10 ps at FF (release 1.2) | +15.5 ps (FF) | met |
+| power on the workload at SS | at most 52.5 mW (release 1.2) | 51.98 mW | met |
+| cell area, spare cells included | at most 10,170 um2 (release 1.2) | 9,877.4 um2 | met |
+| spare cells | at least 1% of the placed cells, no row point over 20 um from a cluster | 1,200 cells (1.84%), 18.97 um | met |
+| outline and pins | those of release 1.1 | die 206.55 x 137.70 um, 181 pins and 499 shapes as in release 1.1 | met |
 | AHB clock `hclk` | 4.0 ns | met in both modes | met |
-| scan shift | 10 ns on both clocks | +619 ps setup at SS, +15.8 ps hold at FF | met |
+| scan shift | 10 ns on both clocks | met in the shift mode | met |
 | west port budgets | 722 ps outside | met (sign-off port budgets and skew) | met |
 | east port budget | 500 ps outside | met | met |
 | AHB port budgets | 2.0 ns outside | met | met |
-| port registers within 30 ps of the mean clock arrival | 30 ps | 22.3 ps (5.6 ps in release 1.0) | met |
-| outline | 1.5:1 at 46% starting utilization, die area at most 28,442 um2 | 206.55 x 137.70 um die (28,441.9 um2), 200.07 x 133.38 um core | met, fixed at RTL freeze |
+| port registers within 30 ps of the mean clock arrival | 30 ps | 6.1 ps (sign-off, SS) | met |
 | signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | met |
-| static IR drop | 3% per rail, SRAMs at Liberty power plus 1.5 mW | VSS 2.71% at SS, the worse rail | met (SRAM power is an estimate) |
-| SLVT share | at most 25% of cells | 11.98% | met |
+| static IR drop | 3% per rail, SRAMs at Liberty power plus 1.5 mW | VSS 2.66% at SS, the worse rail (VDD 2.57%) | met (SRAM power is an estimate) |
+| SLVT share | at most 25% of cells | 13.29% (8,680 of 65,326 cells) | met |
 | sustained throughput | 0.75 symbols per cycle per unit | 0.75 (bench run `workload`) | met |
 | decision latency | stated bound: 1108 cycles to a block's last beat, 1093 to its first | 996 and 981 cycles (bench run `workload`), every run checked against the bound | met |
-| full scan and clock gating | required | 11,523 scan flops in 8 chains, 13 clock gates, scan shift simulation passes | met |
+| full scan and clock gating | required | 11,523 scan flops in 8 chains, 533 clock gates (13 in the RTL, 520 from synthesis), scan shift simulation passes | met |
+| four-state reset | no control output unknown after the resets | passes on the RTL and on the final netlist | met |
+| coverage and mutants | sign-off's bars | 100% of lines, 99.7% of branches; mutants 26 of 30 and 16 of 20 in control logic (bars 26 and 14) | met |
 | DRC and LVS | no class of error beyond a stock block's | 0 violations, LVS passes | met (SRAM is a black box) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS for release 1.0 and for the ECO (29 checks passed each; frozen applies to the ECO only) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | met |
 
 The SRAM model of the kit has one timing view for all corners and an empty
 layout. Its timing, power and IR figures are therefore estimates, and DRC and
 LVS see it as a black box.
 
+## Release 1.2
+
+Release 1.2 takes power and area out of the block of release 1.1 without a
+change of function or footprint. The loaded flags of release 1.1 are folded
+into the RTL and the benches, and the block is built from RTL by the full
+flow. Against run 12, the 1.1 RTL built by the 1.1 flow, four changes act at
+the causes that its breakdown showed:
+
+- The scan chains are stitched again leaf by leaf once the clock tree stands.
+  Half of the scan hops had crossed leaves and taken 4,543 hold buffers; 820
+  remain.
+- Synthesis gates the clocks of register groups of 8 bits or more that share
+  an enable (520 gates over 5,512 bits), with a price on power, in place of
+  their hold multiplexers. The floorplan connects the gates' test enables to
+  `scan_en`.
+- Setup repair keeps 15 ps in hand in place of 30 ps, from the measured
+  difference between the router's estimate and sign-off, and gives the slack
+  above it back in smaller cells and higher threshold voltages. Hold repair
+  keeps its 20 ps.
+- Each SRAM is clocked from the tree level whose arrival is nearest 40 ps ahead
+  of the registers, which their 318 ps of input setup slack allows, so their
+  inputs need fewer hold buffers.
+
+The base also carries 50 clusters of spare cells, and the outline and every
+pin are drawn from release 1.1. The plan, its review (rows R30 to R39 of
+[doc/design_review.rst](doc/design_review.rst)) and each step are in the
+specification's Power and area recovery and in
+[runs/010_recovery.rst](runs/010_recovery.rst).
+
+| group | 1.1 (run 12) mW | 1.1 (run 12) um2 | 1.2 (run 20) mW | 1.2 (run 20) um2 |
+|---|---|---|---|---|
+| decoder units' logic | 10.294 | 4,643.2 | 9.701 | 4,111.2 |
+| registers (internal power, clock pins included) | 9.837 | 4,202.5 | 8.165 | 4,202.5 |
+| clock tree buffers | 3.372 | 103.2 | 2.858 | 160.1 |
+| clock gates | 0.008 | 3.4 | 0.092 | 139.9 |
+| setup and slew repair | 2.371 | 392.9 | 1.834 | 287.2 |
+| hold buffers on scan hops | 0.399 | 366.7 | 0.063 | 68.2 |
+| hold buffers on functional paths | 0.133 | 76.2 | 0.317 | 172.3 |
+| hold buffers on SRAM inputs | 0.088 | 66.1 | 0.063 | 43.2 |
+| other logic (scatter, traceback, reorder, input, control, register block) | 0.419 | 736.9 | 0.413 | 528.3 |
+| port buffers | 0.038 | 13.5 | 0.036 | 12.9 |
+| spare cells and their ties | 0.000 | 0.0 | 0.001 | 151.6 |
+| seven SRAMs (estimate) | 28.442 | 2,528.1 | 28.435 | 2,528.1 |
+| all but taps and fill | 55.401 | 10,604.6 standard cells | 51.978 | 9,877.4 standard cells |
+
+Run 12 is the function and flow of release 1.1, rebuilt in full; release 1.1
+itself, an ECO on release 1.0, signed off at 55.19 mW and 10,595.8 um2. The
+groups come from `scripts/power_breakdown` on sign-off's per-instance power.
+Register power includes the registers' clock pins, and the clock tree's power
+includes the charge of every clock net.
+
+### Spare cells
+
+The base has 1,200 spare cells with 250 tie cells, 151.6 um2 in all, in 50
+clusters on a grid of 9 columns and 6 rows, 22.23 um apart, less the four
+grid points that fall on SRAMs. Each cluster holds 2 scan flops, 6 inverters,
+2 buffers, 3 NAND2, 4 NOR2, 2 AOI21, and one each of OAI21, AOI22, OAI22, XOR2
+and AO22, weighted by the cells that the release 1.1 patch would have needed.
+No point of the rows is farther than 18.97 um from a cluster. The spares are
+fixed and held, with every input tied and every output open, and the spare
+flops sit on no clock leaf and no scan chain. So a small change can be made in
+the metal layers alone; the specification's Spare cells says how to connect
+each kind, and the floorplan check counts the spares and their reach.
+
+![Spare clusters](doc/img/spares.png)
+
+The picture shows the clusters (small boxes) on the placed block with the
+SRAMs (`make spares-picture`, reduced to 700 pixels and 16 colours (ImageMagick's `convert -resize 700x700 -colors 16`)).
+
+### Releases
+
+| release | commit | sign-off configuration | rebuild |
+|---|---|---|---|
+| 1.2 | `9dc5aa2` | `signoff/mlse.toml` | `make signoff` |
+| 1.1 | `d64c420` | `signoff/mlse_eco1.toml` | `make signoff` (1.0, then the ECO) |
+| 1.0 | `df05afd` | `signoff/mlse.toml` | `make signoff` |
+
+[doc/release.rst](doc/release.rst) gives what each release contains and
+where its views are built. Release 1.2 replaces release 1.1 in the lane
+without a floorplan change; [doc/integration.rst](doc/integration.rst) gives
+the new clock insertion and power figures.
+
 ## Release 1.1
 
-Release 1.1 is release 1.0 (commit `df05afd`) with the loaded flags of the 48
-table entries: `STATUS` bit 2 reads 1 once every entry has been written since
-the last AHB reset, and a write of `CTRL.enable` = 1 before that ends with
-ERROR. The RTL and test change is `eco/loaded_flags.patch`, applied by `make`
-to a copy of the locked sources, and `flow/eco.tcl` brings the changed logic
-into the routed 1.0 database (see [flow/README.rst](flow/README.rst)). The 1.0
-database has no spare cells, so the change could not be made in the metal
-layers alone: the ECO placed 320 new cells on free sites and removed 28.
-
-![Region of the ECO](doc/img/eco_region.png)
-
-The second picture frames the cells of the ECO at the south edge, beside the
-AHB register logic, with only the wires of the nets that reach them
-(`build/eco1/final/region.png`, reduced to 900 pixels and 32 colours).
-
-Release 1.1 is commit `d64c420`, whose build inputs are those of `54bea40`.
-Run 10 (clean checkout of `54bea40`) gave SIGNOFF PASS for the 1.0
-configuration, with the figures of run 8, and SIGNOFF PASS for the ECO's,
-with the frozen check and the ECO's goals passed: 320 cells added, 28 removed,
-none moved, 563 nets rerouted, setup +52.6 ps at SS and hold +15.8 ps at FF.
-The ECO's DEF was the same file as in run 9. The figures in this README come from run 9 and run 10
-([runs/008_eco.rst](runs/008_eco.rst)). [doc/release.rst](doc/release.rst)
-lists what the release contains and where each view is built.
+Release 1.1 is commit `d64c420`: release 1.0 with the loaded flags of the 48
+table entries (`STATUS` bit 2, and an enable refused until every entry has been
+written), made as an ECO on the routed database of release 1.0, which had no
+spare cells. It signed off in run 10 with setup +52.6 ps at SS and hold +15.8
+ps at FF, 55.19 mW and 10,595.8 um2 ([runs/008_eco.rst](runs/008_eco.rst)).
 
 ## Release 1.0
 
-Release 1.0 is commit `df05afd`. A clean checkout of it gave
-SIGNOFF PASS with `make signoff THREADS=8` in run 8, with the figures of run 7
-unchanged, and CI passed on it. [doc/release.rst](doc/release.rst) lists what
-the release contains and where each hand-off view is built.
+Release 1.0 is commit `df05afd`. A clean checkout of it gave SIGNOFF PASS with
+`make signoff THREADS=8` in run 8, and CI passed on it.
 
 ## Open items
 
-- Port registers stand 22.3 ps from the mean register arrival after the ECO,
-  against 5.6 ps in release 1.0, because the new hclk leaves reach the 48
-  flags later than the old leaves reach theirs. It is within the 30 ps limit.
+- The mean clock insertion of release 1.2 is 344.2 ps (the router's extraction of run 20) at SS against 297.6
+  ps in release 1.0 and 1.1, because the clock gates that synthesis adds
+  deepen the tree. The outline, pins, grid and port budgets are unchanged,
+  but the lane must balance its clock to the new figure in
+  [doc/integration.rst](doc/integration.rst).
+- The scan chains keep their ports, but their order and the flops' places in
+  them differ from release 1.1, so test patterns must be generated again.
+- The repair margins were compared with sign-off at the worst end of each
+  stage, not endpoint by endpoint. The hold margin was kept at 20 ps for that
+  reason.
+- The ECO stage places new cells on free sites. Taking spare cells for a
+  change in the metal layers alone follows the specification's Spare cells by
+  hand and is not automated, and no trial change was made on this base.
+- The SRAMs' clocks are 1 to 117 ps ahead of the mean register arrival at SS
+  (the levels of the tree are coarse), which their setup slack covers. Their
+  timing comes from a typical-only view.
 - No test drives the next address phase while a transfer is held by the AHB
   reset. Sign-off allows 12 bench runs, so the release 1.1 tests run inside
   the `registers` run.
-
 - The mutant draws leave survivors in the scatter's word-first, phase-mirror
   and mask logic, the second traceback engine's queue, the traceback's group
   close, the reorder's emit condition and the start-state compare of a unit.
-  They pass the sign-off bars (26 of 30 and 16 of 20 in run 7). Directed unit
-  tests and the arguments for those that cannot change an output are in
-  [tb/unit/README.rst](tb/unit/README.rst); the top-level bench does not catch
-  them.
+  They pass the sign-off bars. Directed unit tests and the arguments for those
+  that cannot change an output are in [tb/unit/README.rst](tb/unit/README.rst);
+  the top-level bench does not catch them.
 - One branch of the output buffer's arbitration (both traceback engines
   writing in the same cycle) is never reached by the top-level bench; see
   [tb/unit/README.rst](tb/unit/README.rst).
@@ -130,26 +205,28 @@ The test command is
 
     make ci
 
-which runs the sign-off command's function checks (lock, design, bench, coverage
-and mutants), the patched bench of release 1.1 (lock, design and bench), the
-model cases, the four-state reset simulation, the register
-audit, the unit testbenches, the scan checks, the flow through placement, the
-floorplan check and its bad inputs, the scan shift simulation of the placed
-netlist, the equivalence proof of the placed netlist and `signoff run --early`
-on the placed DEF. `.ci/run` calls it one step at a time. `make signoff` builds
-every stage to GDS, the hand-off views (`build/mlse/views`: LEF, Liberty at SS
-and FF, netlist, SPEF, SDC of both modes) and the picture, runs the project's
-own checks on the final layout (the views check and its bad copies among them)
-and then the whole sign-off, and does the same for the ECO of release 1.1
-(`build/eco1`).
+which runs the sign-off command's function checks (lock, design, bench,
+coverage and mutants), the model cases, the four-state reset simulation, the
+register audit, the unit testbenches, the scan checks and their bad netlists,
+the flow through placement, the floorplan check and its bad inputs, the scan
+shift simulation and the four-state reset simulation of the placed netlist,
+the equivalence proof of the placed netlist and `signoff run --early` on the
+placed DEF. `.ci/run` calls it one step at a time. `make signoff` builds every
+stage to GDS, the hand-off views (`build/mlse/views`: LEF, Liberty at SS and
+FF, netlist, SPEF, SDC of both modes) and the picture, runs the project's own
+checks on the final layout (the views check with the pin comparison against
+release 1.1 and its bad copies, scan shift, four-state reset of the final
+netlist, the floorplan check with the spare cells, SLVT share) and then the
+whole sign-off. `make eco-base` and `make eco` make a functional ECO on a kept
+routed base ([flow/README.rst](flow/README.rst)).
 
 The build needs the installed sign-off command `signoff`, the four tools listed
 in [tools/README.rst](tools/README.rst) (synthesis, the router, the simulator and
 the equivalence checker), OpenROAD for pictures, Verilator, Python 3 with the
-klayout module, the `patch` command and the ASAP7 platform in
-`$FLOW_HOME/platforms/asap7`. The ECO's patch script runs in a Python
-environment that `make` creates in `build/pyenv` with the package python-sat. `build/`
-holds every result and is never committed.
+klayout module and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The
+ECO's patch script runs in a Python environment that `make` creates in
+`build/pyenv` with the package python-sat. `build/` holds every result and is
+never committed.
 
 | folder | content |
 |---|---|
@@ -159,10 +236,9 @@ holds every result and is never committed.
 | `tb/` | top-level testbench, unit testbenches and the project's own checks |
 | `tests/cases/` | test inputs written for the project |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | floorplan, power grid, placement, clock tree, routing, finishing, view and ECO stages |
-| `eco/` | patches of changes after release 1.0 |
-| `scripts/` | floorplan, scan, clock, feed point, SLVT and ECO patch scripts |
+| `flow/` | floorplan, power grid, placement, spare cells, clock tree, routing, finishing, view and ECO stages |
+| `scripts/` | floorplan, scan, clock, pin table, power breakdown, feed point, SLVT and ECO patch scripts |
 | `tools/` | every tool command, with versions |
-| `signoff/` | sign-off configurations of release 1.0 and of the ECO, and the locked limits |
-| `doc/` | specification, interface, integration notes, design review |
+| `signoff/` | sign-off configuration with the release goals, and the locked limits |
+| `doc/` | specification, interface, integration notes, release notes, design review, pin table of release 1.1 |
 | `runs/` | run table, records and the recorded sign-off figures |
