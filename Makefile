@@ -92,7 +92,7 @@ $(STAMP_DIR)/views.sha: $(FINAL_DB)
 
 .PHONY: all synth floorplan pdn place cts route finish views picture signoff sim lint equiv early check check-cases model-cases xcheck xcheck-netlist xcheck-placed scan scan-cases registers \
   views-check views-cases unit eco eco-base eco-signoff eco-checks \
-  function ci ci-steps tools-check FORCE
+  function bench-checks mutants ci ci-steps ci-lanes tools-check FORCE
 FORCE:
 
 all: finish
@@ -264,21 +264,43 @@ check-cases: $(PLACE_DEF)
 unit:
 	tb/unit/run_unit_tests.sh -b $(BUILD_DIR)/unit
 
-# Bench, coverage and mutants in sign-off's own runs
+# Bench, coverage and mutants in sign-off's own runs, together or, as CI runs them, in two runs with their own folders
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function
+
+bench-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants
 
 # Four-state reset check of the placed netlist, as CI runs it
 xcheck-placed: $(PLACE_DB)
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD_DIR)/place.v
 
 # Continuous integration
-CI_STEPS := tools-check function model-cases xcheck registers unit scan-cases place check check-cases scan \
-  xcheck-placed equiv early
+# Three lanes run side by side, each with its own thread count; the steps of a lane run in order. The mutants and the
+# bench take the longest, so each has a lane, and the flow through placement with its checks takes the third.
+CI_LANE_1 := tools-check bench-checks
+CI_LANE_2 := mutants
+CI_LANE_3 := model-cases xcheck registers unit scan-cases place check check-cases scan xcheck-placed equiv early
+CI_THREADS_1 := 5
+CI_THREADS_2 := 6
+CI_THREADS_3 := 4
+CI_STEPS := $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
+
+# One line a lane: its thread count, then its steps
+ci-lanes:
+	@echo $(CI_THREADS_1) $(CI_LANE_1)
+	@echo $(CI_THREADS_2) $(CI_LANE_2)
+	@echo $(CI_THREADS_3) $(CI_LANE_3)
 
 ci-steps:
 	@echo $(CI_STEPS)
 
 ci:
-	$(foreach step,$(CI_STEPS),$(MAKE) $(step) &&) true
+	$(MAKE) -j3 --output-sync=target ci-lane-1 ci-lane-2 ci-lane-3
+
+ci-lane-%:
+	$(foreach step,$(CI_LANE_$*),$(MAKE) $(step) THREADS=$(CI_THREADS_$*) &&) true
