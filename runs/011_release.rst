@@ -286,24 +286,36 @@ The floorplan check's bad inputs (``make check-cases``) ran on run 18's DEFs:
 CI
 --
 
-CI (``.ci/run``) ran in another clean checkout of ba13415 with an empty
+CI (``.ci/run``) first ran in another clean checkout of ba13415 with an empty
 ``HOME``, on the machine at the same time as run 19 and a sign-off run of a
-development copy:
+development copy. It passed its 14 steps in 41 minutes, twice the 20 minutes
+that CI aims at; its function step alone took 28 minutes, since its bench and
+mutant builds shared the machine with the sign-off runs.
+
+After run 20, the same CI ran alone in a clean checkout of abc2ac8 with an
+empty ``HOME``: 14 passed, 0 failed, in 26.5 minutes (1,587 s). The function
+step (lock, design, bench, coverage and mutants in one sign-off run) took 18.5
+minutes of it, the bench 8 and the mutants 10, one after the other; the other
+13 steps took 8 minutes.
+
+Commit ac76c6c splits the function step into two sign-off runs with their own
+folders (``bench-checks``: lock, design, bench and coverage; ``mutants``) and
+runs three lanes side by side, with 5, 6 and 4 threads: the bench run, the
+mutant run, and the other steps in their order. In a clean checkout of
+abc2ac8 with the Makefile and ``.ci/run`` of ac76c6c and an empty ``HOME``:
 
 .. code-block:: text
 
-   ci: make tools-check ... ci: make early
-   PASS  mutants      2 of 2 items passed, 1699 s
-   19 passed, 0 failed            (unit benches)
-   13 passed, 0 failed            (floorplan check)
-   5 passed, 0 failed             (floorplan bad inputs)
-   14 passed, 0 failed
-   real    41m14s
+   ci: lane 1: 2 passed, 0 failed (05:00:17)
+   ci: lane 2: 1 passed, 0 failed (05:04:20)
+   ci: lane 3: 12 passed, 0 failed (04:59:25)
+   15 passed, 0 failed
+   779 s, at most 34 GB of memory in use
 
-The 41 minutes are twice the 20 minutes that CI aims at. The function step
-alone took 28 minutes, since its bench and mutant builds shared the machine
-with the sign-off runs; alone, the same steps took 19 minutes in earlier releases. CI
-was not run again alone before the release.
+The mutant lane sets the time (13 minutes, against 10 alone); the bench lane
+ended after 9 and the third lane after 8. With a lane's steps made to fail
+(``MAKEFLAGS="CI_LANE_2=nosuch-step"``), ``.ci/run`` counted the failed step
+and ended with status 1.
 
 Not done
 --------

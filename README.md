@@ -25,7 +25,9 @@ THREADS=4 SIGNOFF_ARGS=--record`: every own check passed, and sign-off ended
 `SIGNOFF PASS mlse: 28 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults, record`, with all six goals met. Its record is
 `runs/signoff.csv`. No sign-off item is pending (there is no
-`signoff/pending`), and `tb/pending` holds only its locked row `*`.
+`signoff/pending`), and `tb/pending` holds only its locked row `*`. CI
+(`.ci/run`, three lanes) passed with an empty `HOME` in a clean checkout in
+13 minutes ([runs/011_release.rst](runs/011_release.rst)).
 
 ## Targets
 
@@ -195,6 +197,14 @@ Release 1.0 is commit `df05afd`. A clean checkout of it gave SIGNOFF PASS with
 - The hand-off views model the functional mode only, and the Liberty views keep
   setup and hold arcs on `rst_n` and `hresetn` that the block's constraints
   waive; [doc/integration.rst](doc/integration.rst) says how to constrain them.
+- The spare flops are kept off the scan chains because the scan stitcher
+  skips every flop whose name starts with `spare_`; a functional flop given
+  such a name would be left off a chain too. The farthest point of the rows
+  lies 18.97 um from a cluster, 1.03 um inside the 20 um bound, so a floorplan
+  change that moves clusters must check the reach again.
+- The Makefile counts the picture scripts (`flow/image.tcl`,
+  `flow/spares_image.tcl`) among the shared inputs of every stage, so a
+  change to a picture script rebuilds the whole flow, not only the picture.
 - The IR drop rests on the bump alignment chosen for the lane (50 um grid per
   rail, VSS offset 25 um); a different array needs `scripts/feed_points` and
   the ir check again.
@@ -205,13 +215,16 @@ The test command is
 
     make ci
 
-which runs the sign-off command's function checks (lock, design, bench,
-coverage and mutants), the model cases, the four-state reset simulation, the
-register audit, the unit testbenches, the scan checks and their bad netlists,
-the flow through placement, the floorplan check and its bad inputs, the scan
-shift simulation and the four-state reset simulation of the placed netlist,
-the equivalence proof of the placed netlist and `signoff run --early` on the
-placed DEF. `.ci/run` calls it one step at a time. `make signoff` builds every
+which runs, in three lanes side by side, the sign-off command's function
+checks (lock, design, bench and coverage in one run, mutants in another), and
+the model cases, the four-state reset simulation, the register audit, the unit
+testbenches, the scan checks and their bad netlists, the flow through
+placement, the floorplan check and its bad inputs, the scan shift simulation
+and the four-state reset simulation of the placed netlist, the equivalence
+proof of the placed netlist and `signoff run --early` on the placed DEF, one
+after another. `.ci/run` runs the same steps lane by lane and counts them
+(`make -s ci-lanes` lists the lanes). In a clean checkout on this machine (15
+cores) it took 13 minutes, with up to 34 GB of memory in use at once. `make signoff` builds every
 stage to GDS, the hand-off views (`build/mlse/views`: LEF, Liberty at SS and
 FF, netlist, SPEF, SDC of both modes) and the picture, runs the project's own
 checks on the final layout (the views check with the pin comparison against
