@@ -64,8 +64,9 @@ area 9,877.4 um2 (goal 10,170), setup +41.7 ps at SS (goal +25) and hold
 +15.5 ps at FF (goal +10). 9dc5aa2 adds the run's record
 (``runs/signoff.csv``) and nothing else; ``runs/011_release.rst`` holds the
 run's verdict and tables. The views are in ``build/mlse/views`` after ``make
-signoff`` (or ``make views``). CI (``.ci/run``) passed in a clean checkout with an
-empty ``HOME`` in 13 minutes, in three lanes side by side (commit ac76c6c).
+signoff`` (or ``make views``). CI (``.ci/run``) runs in three lanes side by side since
+commit ac76c6c, which changed only how CI runs its steps; it passed in a clean
+checkout of 8776c10 with an empty ``HOME`` in 12 minutes.
 
 Release 1.1
 -----------

@@ -317,6 +317,10 @@ ended after 9 and the third lane after 8. With a lane's steps made to fail
 (``MAKEFLAGS="CI_LANE_2=nosuch-step"``), ``.ci/run`` counted the failed step
 and ended with status 1.
 
+CI then ran once more in a clean checkout of 8776c10, the head with these
+notes, with an empty ``HOME``: 15 passed, 0 failed, in 727 s, with at most
+34 GB of memory in use.
+
 Not done
 --------
 
