@@ -324,5 +324,6 @@ notes, with an empty ``HOME``: 15 passed, 0 failed, in 727 s, with at most
 Not done
 --------
 
-No change was made through the ECO stage or with the spare cells on this
-base. The SRAM figures remain estimates.
+No change for a release was made through the ECO stage or with the spare
+cells on this base; run 21 (:doc:`012_eco_trial`) tried the ECO stage once on
+it with a change that is not released. The SRAM figures remain estimates.

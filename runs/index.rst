@@ -219,3 +219,13 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 12,494
      - :doc:`011_release`
+   * - 21
+     - 577eb64 with tests/cases/eco_trial/status_revision.patch
+     - trial ECO on run 20's base (not released); sign-off's layout, timing and logic checks under --only passed
+     - +41.7
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - 12,496
+     - :doc:`012_eco_trial`

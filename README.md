@@ -176,7 +176,11 @@ Release 1.0 is commit `df05afd`. A clean checkout of it gave SIGNOFF PASS with
   reason.
 - The ECO stage places new cells on free sites. Taking spare cells for a
   change in the metal layers alone follows the specification's Spare cells by
-  hand and is not automated, and no trial change was made on this base.
+  hand and is not automated. One trial ECO on this base (run 21, a constant
+  in the STATUS read, not released) passed the layout, timing and logic checks
+  of sign-off under `--only` with its DEF compared with the base
+  ([runs/012_eco_trial.rst](runs/012_eco_trial.rst)); it used free sites, not
+  spares, and its bench, power and IR were not judged.
 - The SRAMs' clocks are 1 to 117 ps ahead of the mean register arrival at SS
   (the levels of the tree are coarse), which their setup slack covers. Their
   timing comes from a typical-only view.
