@@ -63,7 +63,9 @@ VIEWS_DIR := $(BUILD_DIR)/views
 
 # Inputs of each stage
 # A layout stage reads its own script and every shared script of the flow, besides the result of the stage before.
-FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco eco_image,flow/$(stage).tcl),$(sort $(wildcard flow/*.tcl)))
+# The ECO's script and the picture scripts are no stage's input: each picture has its own rule.
+FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco eco_image image spares_image,flow/$(stage).tcl), \
+  $(sort $(wildcard flow/*.tcl)))
 SDC_INPUTS := constraints/func.sdc /opt/signoff/sdc.tcl
 INPUTS_synth := design.json $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl $(LIB_SOURCES) $(LIB_PLAIN)
 INPUTS_floorplan := $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SHARED) $(SDC_INPUTS) doc/pins_1.1.tsv
