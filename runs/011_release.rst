@@ -321,6 +321,17 @@ CI then ran once more in a clean checkout of 8776c10, the head with these
 notes, with an empty ``HOME``: 15 passed, 0 failed, in 727 s, with at most
 34 GB of memory in use.
 
+After the release
+-----------------
+
+The Makefile of release 1.2 counted the picture scripts (``flow/image.tcl``,
+``flow/spares_image.tcl``) among the shared inputs of every layout stage, so a
+change to a picture only would have rebuilt the whole flow. Commit 3111213
+takes them out of that list. A clean checkout with that Makefile, built with
+``make finish THREADS=8`` and ``make views THREADS=8``, wrote the same final
+DEF and LEF as run 20, byte for byte, and a GDS that differs only in the
+dates of its library and structure records.
+
 Not done
 --------
 

@@ -207,9 +207,6 @@ Release 1.0 is commit `df05afd`. A clean checkout of it gave SIGNOFF PASS with
   such a name would be left off a chain too. The farthest point of the rows
   lies 18.97 um from a cluster, 1.03 um inside the 20 um bound, so a floorplan
   change that moves clusters must check the reach again.
-- The Makefile counts the picture scripts (`flow/image.tcl`,
-  `flow/spares_image.tcl`) among the shared inputs of every stage, so a
-  change to a picture script rebuilds the whole flow, not only the picture.
 - The IR drop rests on the bump alignment chosen for the lane (50 um grid per
   rail, VSS offset 25 um); a different array needs `scripts/feed_points` and
   the ir check again.
