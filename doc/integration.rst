@@ -79,7 +79,7 @@ Three things change for the lane:
      - 74.3 ps
 
 The registers on port paths stand within 6.1 ps of the mean in sign-off's
-clocks check of run 20 (SS), whose mean arrivals are 344.9 ps (``clk``) and
+clocks check of run 20 (the worst, ``clk`` at FF; 4.7 ps at SS), whose mean arrivals are 344.9 ps (``clk``) and
 218.7 ps (``hclk``) at SS and 183.5 ps and 114.1 ps at FF. Figures in the rest of this page that run 20 did not
 change are those of release 1.0, as they say.
 

@@ -51,7 +51,7 @@ described in [runs/index.rst](runs/index.rst) and
 | west port budgets | 722 ps outside | met (sign-off port budgets and skew) | met |
 | east port budget | 500 ps outside | met | met |
 | AHB port budgets | 2.0 ns outside | met | met |
-| port registers within 30 ps of the mean clock arrival | 30 ps | 6.1 ps (sign-off, SS) | met |
+| port registers within 30 ps of the mean clock arrival | 30 ps | 6.1 ps (sign-off, worst over the corners: `clk` at FF) | met |
 | signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | met |
 | static IR drop | 3% per rail, SRAMs at Liberty power plus 1.5 mW | VSS 2.66% at SS, the worse rail (VDD 2.57%) | met (SRAM power is an estimate) |
 | SLVT share | at most 25% of cells | 13.29% (8,680 of 65,326 cells) | met |
