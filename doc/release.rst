@@ -66,7 +66,7 @@ area 9,877.4 um2 (goal 10,170), setup +41.7 ps at SS (goal +25) and hold
 run's verdict and tables. The views are in ``build/mlse/views`` after ``make
 signoff`` (or ``make views``). CI (``.ci/run``) runs in three lanes side by side since
 commit ac76c6c, which changed only how CI runs its steps; it passed in a clean
-checkout of 8776c10 with an empty ``HOME`` in 12 minutes.
+checkout of e64c809 with an empty ``HOME`` in 11 minutes.
 
 Release 1.1
 -----------

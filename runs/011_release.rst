@@ -319,7 +319,9 @@ and ended with status 1.
 
 CI then ran once more in a clean checkout of 8776c10, the head with these
 notes, with an empty ``HOME``: 15 passed, 0 failed, in 727 s, with at most
-34 GB of memory in use.
+34 GB of memory in use, and in a clean checkout of e64c809, after the
+trial ECO's inputs and the picture-script fix below: 15 passed, 0 failed, in
+674 s, with at most 34 GB in use.
 
 After the release
 -----------------

@@ -27,8 +27,8 @@ levels, faults, record`, with all six goals met. Its record is
 `runs/signoff.csv`. No sign-off item is pending (there is no
 `signoff/pending`), and `tb/pending` holds only its locked row `*`. CI
 (`.ci/run`, three lanes since commit `ac76c6c`, which changed only how CI
-runs its steps) passed with an empty `HOME` in a clean checkout of `8776c10`
-in 12 minutes ([runs/011_release.rst](runs/011_release.rst)).
+runs its steps) passed with an empty `HOME` in clean checkouts of `8776c10`
+(12 minutes) and `e64c809` (11 minutes) ([runs/011_release.rst](runs/011_release.rst)).
 
 ## Targets
 
@@ -226,7 +226,7 @@ and the four-state reset simulation of the placed netlist, the equivalence
 proof of the placed netlist and `signoff run --early` on the placed DEF, one
 after another. `.ci/run` runs the same steps lane by lane and counts them
 (`make -s ci-lanes` lists the lanes). In a clean checkout on this machine (15
-cores) it took 12 to 13 minutes, with up to 34 GB of memory in use at once. `make signoff` builds every
+cores) it took 11 to 13 minutes, with up to 34 GB of memory in use at once. `make signoff` builds every
 stage to GDS, the hand-off views (`build/mlse/views`: LEF, Liberty at SS and
 FF, netlist, SPEF, SDC of both modes) and the picture, runs the project's own
 checks on the final layout (the views check with the pin comparison against
