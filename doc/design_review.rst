@@ -20,6 +20,13 @@ Rows R30 to R39 come from a review of the plan of recovery of release 1.2
 requirements alone, before the recovery was built. Runs 13 to 17 are the
 builds of the recovery (``runs/010_recovery.rst``), run 18 the candidate with
 the spare cells, and runs 19 and 20 the release runs (``runs/011_release.rst``).
+Rows R40 to R45 come from a review of the release 1.3 change (``STATUS.error``)
+against the requirements and the changed sections of the specification and
+interface alone, before the first gate of the patch was written. Each fault
+was in the text, and the patched RTL behaves as the fix states. The covering
+tests are in the patched top-level bench (``+test=registers`` runs
+``test_error_flag``, and ``+test=ahb_reset`` the reset cases) and the patched
+register unit bench.
 
 .. list-table::
    :header-rows: 1
@@ -452,3 +459,68 @@ the spare cells, and runs 19 and 20 the release runs (``runs/011_release.rst``).
        run 12, and run 12's record explains its differences from release 1.1.
        The utilization is stated from the run that reached it.
      - ``runs/009_baseline.rst`` and ``runs/010_recovery.rst``.
+   * - R40
+     - A STATUS read sampled at the last edge of the AHB reset: the text said
+       that the reset sets ``ahb_hreadyout`` at every edge that samples no
+       transfer, so at the next edge, which samples none because
+       ``ahb_hready`` is 0, the transfer would end early with OKAY and its
+       successor would take its response.
+     - serious
+     - The text now says that the reset keeps ``ahb_hreadyout`` at 0 at the
+       edge after one that sampled a transfer, as the register block does, so
+       the transfer stays held and is decoded at the first edge after the
+       reset.
+     - ``+test=ahb_reset``: a transfer in the last cycles of the reset with
+       the next address phase waiting, checked for its wait states, its
+       response and the response of the transfer after it.
+   * - R41
+     - A halfword write to 0x05 or a write with ``ahb_hsize`` 3 to 0x04: the
+       text said that every write to STATUS completes with OKAY, while the
+       alignment and size rules give ERROR.
+     - serious
+     - Only aligned writes of at most 32 bits that the reset does not hold
+       complete with OKAY and no wait state. The rows name the writes that
+       keep the flag (a byte write to 0x05 to 0x07, a halfword write to 0x06)
+       and those that get ERROR and set it.
+     - ``test_error_flag``: unaligned and oversized writes to STATUS, each
+       checked for ERROR and the flag set.
+   * - R42
+     - The text described an ERROR in progress at the first edge of the
+       internal reset, which a master that keeps HTRANS at IDLE in reset
+       cannot produce, and left open what the reset does to the response.
+     - serious
+     - The text names the latest ERROR that can meet the reset (a refused
+       enable sampled at the last edge before ``hresetn`` is sampled low),
+       whose response ends at the first edge of the internal reset, which
+       clears the flag.
+     - ``+test=ahb_reset``: a refused enable at the last edge before the
+       reset, the flag read 0 in the first access after the reset.
+   * - R43
+     - A clearing write followed by a refused enable: the text said that a set
+       and a clear meet whenever the next transfer is refused, but the enable's
+       ERROR starts one edge later, after its wait state.
+     - minor
+     - The meeting is stated for a next transfer that gets ERROR without a
+       wait state, and the refused enable's case has a row of its own.
+     - ``test_error_flag``: clear then an immediate ERROR (flag 1), and clear
+       then a refused enable (flag 0 in the wait state, 1 after it).
+   * - R44
+     - The release 1.3 paragraph said that the gates tap only the flag's two
+       endpoints, which cannot build the set and clear, and left out the
+       flop's clock, reset and scan chain.
+     - serious
+     - The paragraph lists the tapped nets, the two endpoints, the flop's leaf
+       and its chain, and the equivalence proof; the integration notes give
+       the chain length and polarity.
+     - The ECO's run record, sign-off's equiv check, and the scan shift
+       simulation on the ECO's netlist.
+   * - R45
+     - A byte write to 0x104 with bit 3 at 1: the sections did not say how
+       many address bits the block decodes, so the write could alias STATUS
+       or be refused.
+     - minor
+     - The block decodes ``ahb_haddr[7:0]``, and the bits above are decoded
+       outside into ``ahb_hsel``, as the port table says; the Registers
+       section now says it too.
+     - The port table (``ahb_haddr`` is 8 bits wide); no test, since the
+       block has no upper address bits.

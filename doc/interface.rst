@@ -170,10 +170,12 @@ Registers
      - bit 0 ``enable``; other bits read 0 and ignore writes
    * - 0x04
      - STATUS
-     - read only
+     - read, bit 3 write 1 to clear
      - bit 0 ``idle``, bit 1 ``running`` (the synchronized acknowledge of the
        core), bit 2 ``loaded`` (every table entry written since the AHB
-       reset), bits 11:8 NUM_UNITS; writes are ignored with OKAY
+       reset), bit 3 ``error`` (an ERROR response was given since the flag
+       was last cleared), bits 11:8 NUM_UNITS; every other bit reads 0, and
+       writes leave every bit but ``error`` unchanged
    * - 0x10 to 0x1F
      - E
      - read/write
@@ -219,8 +221,30 @@ and with ERROR otherwise. A table write whose data phase ends at the CTRL
 write's address phase has set its flags by then, so the last table write and
 the enabling CTRL write may come back to back. An ERROR response takes two
 cycles (``ahb_hreadyout`` 0 with ``ahb_hresp`` 1, then both 1) and changes
-nothing. A transfer with ``ahb_hsize`` above 2 gets ERROR without a wait
-state, whatever ``loaded`` is.
+nothing but ``STATUS.error``. A transfer with ``ahb_hsize`` above 2 gets ERROR
+without a wait state, whatever ``loaded`` is.
+
+``STATUS.error`` tells you that the block has refused an access since you
+last cleared the flag, so a driver can check a whole sequence of writes with
+one read at its end. Every ERROR response sets it, whatever its cause, at the
+edge that starts the response's first cycle. A write to STATUS whose data
+phase writes byte 0x04 (a byte write to 0x04, a halfword write to 0x04 or a
+word write) with ``ahb_hwdata[3]`` at 1 clears it at the edge that ends its
+data phase. A write with ``ahb_hwdata[3]`` at 0, and a byte write to 0x05 to
+0x07 or a halfword write to 0x06, leaves it as it is. An aligned write to
+STATUS of at most 32 bits completes with OKAY and no wait state, unless it is
+held by the AHB reset; an unaligned one, or one with ``ahb_hsize`` above 2,
+gets ERROR and sets the flag like any other. If the transfer after a clearing
+write gets ERROR without a wait state, the set and the clear fall on the same
+edge and the flag stays set, so no error is lost. A refused enable after a
+clearing write sets the flag at the end of its wait state, so the flag is 0
+during the wait state and 1 after it. The AHB reset clears the flag at every
+edge at which the internal reset is asserted, over a set and a clear at the
+same edge. The flag is undefined after power-up and after scan until the first
+AHB reset. A STATUS read returns the flag as it stands in the read's data
+phase, so a read whose address phase is the second cycle of an ERROR response
+returns ``error`` at 1. The block decodes ``ahb_haddr[7:0]`` only, since the
+address bits above are decoded outside into ``ahb_hsel``.
 
 Requests that meet
 ------------------
@@ -251,7 +275,41 @@ Requests that meet
    * - ``ahb_hsize`` above 2, or an address not aligned to the size
      - ERROR
    * - write to STATUS
-     - OKAY, ignored
+     - OKAY without wait state; bits other than ``error`` are unchanged
+   * - ERROR response for an unmapped or unaligned address, ``ahb_hsize``
+       above 2, a table write while busy, a refused enable, or a transfer
+       held by the AHB reset and refused once the reset has ended
+     - ``STATUS.error`` is set at the edge that starts the first cycle of the
+       response, for a refused enable at the end of its wait state and for a
+       held transfer at the first edge after the reset
+   * - STATUS read whose address phase is the second cycle of an ERROR
+       response
+     - OKAY, ``error`` reads 1
+   * - byte write to 0x04, halfword write to 0x04 or word write to 0x04,
+       with ``ahb_hwdata[3]`` at 1
+     - OKAY, ``STATUS.error`` is cleared at the end of the data phase
+   * - the same write with ``ahb_hwdata[3]`` at 0, or a byte write to 0x05 to
+       0x07, or a halfword write to 0x06
+     - OKAY, ``STATUS.error`` is unchanged
+   * - halfword write to 0x05 or 0x07, or a write with ``ahb_hsize`` above 2,
+       to STATUS
+     - ERROR, ``STATUS.error`` is set, whatever ``ahb_hwdata[3]`` is
+   * - clearing write to STATUS followed at once by a transfer that gets
+       ERROR without a wait state (its address phase is the clearing write's
+       data phase)
+     - the set wins, ``STATUS.error`` is 1 after that edge
+   * - clearing write to STATUS followed at once by a refused enable
+     - ``STATUS.error`` is 0 after the clearing write's data phase, during the
+       enable's wait state, and 1 from the end of the wait state
+   * - ERROR response that ends at the first edge of the internal AHB reset
+       (a refused enable whose address phase is sampled at the last edge
+       before ``hresetn`` is sampled low)
+     - the response completes, and the reset clears ``STATUS.error`` at that
+       edge, so it reads 0 after the reset
+   * - ``hresetn`` asserted in mid-traffic with ``STATUS.error`` at 1
+     - ``STATUS.error`` is 0 at the first edge of the internal reset and reads
+       0 from the first access after the reset, unless that access itself
+       gets ERROR
    * - ``CTRL.enable`` written 1 while busy from an earlier stream, with
        ``STATUS.loaded`` at 1 (with ``loaded`` at 0 the row above applies)
      - the request waits until the core has drained and dropped its
@@ -279,7 +337,8 @@ Requests that meet
        in flight is dropped; with enable still 1 a new stream starts after the
        reset
    * - ``hresetn`` asserted in mid-traffic
-     - CTRL reads 0, ``STATUS.loaded`` reads 0 and the tables keep their
+     - CTRL reads 0, ``STATUS.loaded`` and ``STATUS.error`` read 0 and the
+       tables keep their
        contents; the core drains the complete blocks as after a disable;
        ``STATUS.idle`` becomes 1 only after that; enable is refused until all
        48 entries have been written again

@@ -449,6 +449,70 @@ entries that were copied at the enable. Without the check, an enable after an
 AHB reset would copy undefined or cut entries, and only the decided symbols
 would show it.
 
+Error flag
+~~~~~~~~~~
+
+``STATUS.error`` is a register of its own in the register block, clocked by
+``hclk`` directly with the synchronous AHB reset. It records that the block
+has given an ERROR response since the flag was last cleared. The flag is set
+at the edge at which the response flops enter the first cycle of an ERROR
+response (``ahb_hreadyout`` 0 and ``ahb_hresp`` 1), which covers every cause
+in one place: an unmapped or unaligned address, ``ahb_hsize`` above 2, a table
+write while busy, an enable refused at the end of its wait state, and a
+transfer held by the AHB reset and refused at the first edge after it.
+
+The flag is cleared by an OKAY write to STATUS whose byte lanes include byte
+0 of the word (``lane_enable[0]``, that is, a byte write to 0x04, a halfword
+write to 0x04 or a word write) with ``ahb_hwdata[3]`` at 1, at the edge that
+ends the write's data phase. Other OKAY writes to STATUS change nothing. An
+aligned write to STATUS of at most 32 bits completes with OKAY and no wait
+state unless the AHB reset holds it, and an unaligned one or one with
+``ahb_hsize`` above 2 gets ERROR like any other. The next state follows the
+first row of this table that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at an ``hclk`` edge
+     - ``error`` after the edge
+   * - internal AHB reset asserted
+     - 0
+   * - the response enters the first cycle of an ERROR response
+     - 1
+   * - the data phase of a clearing write to STATUS ends
+     - 0
+   * - otherwise
+     - unchanged
+
+A set and a clear meet at one edge when the transfer after a clearing write
+gets ERROR without a wait state, because its address phase is the clearing
+write's data phase. The set wins, so the refusal is not lost. A refused enable
+after a clearing write is set one edge later, at the end of its wait state.
+The reset wins over both. The master keeps HTRANS at IDLE while ``hresetn`` is
+low, so the latest ERROR before a reset is that of a refused enable sampled at
+the last edge before ``hresetn`` is sampled low. Its response ends at the first
+edge of the internal reset, which clears the flag that it set, and the flag
+reads 0 after the reset. The flag is undefined after power-up and after a scan
+shift, until the first AHB reset.
+
+A STATUS read returns the flag combinationally in its data phase, like
+``loaded``. The earliest read after an ERROR has its address phase in the
+second cycle of the response and returns 1, since the flag was set one edge
+before. Nothing in the core clock domain reads the flag, so the decisions,
+tables, throughput and latency do not depend on it.
+
+Release 1.3 adds the flag to release 1.2 in the metal layers alone, on spare
+cells (see Spare cells), and the logic of release 1.2 stays as it is. The new
+gates tap existing nets of the register block: the next state of the response
+flops for the set, the decoded write, STATUS address and byte lane 0 with
+``ahb_hwdata[3]`` for the clear, and the internal reset. They drive two
+endpoints, the flag's own next state and read data bit 3, whose gate takes
+over the input of the bit's port buffer. The flag is a spare scan flop on an
+``hclk`` leaf, and it joins an ``hclk`` chain in one hop, which lengthens that
+chain by one flop and inverts its ``scan_out``. The integration notes give the
+chain and its polarity. Sign-off's equivalence check proves the patched
+netlist against the patched RTL, resynthesized.
+
 Clocks
 ------
 
@@ -501,7 +565,8 @@ flop, so these outputs change only after a rising edge of ``clk``.
        the reset ends, the core copies the tables again and starts a new stream.
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - clears ``CTRL.enable`` and every loaded flag and sets busy, and leaves
+     - clears ``CTRL.enable``, every loaded flag and ``STATUS.error`` and
+       sets busy, and leaves
        the table entries as they are. The core sees the request fall, drains
        as after a disable and drops its acknowledge, and only then does busy
        clear.
@@ -513,10 +578,11 @@ reset still holds the handshake in its drop state.
 
 ``hresetn`` reaches nothing but its reset synchronizer, so no output changes
 off an ``hclk`` edge. ``ahb_hreadyout`` comes from a flop that the internal
-reset sets at every edge that samples no transfer, so it is 1 from the third
-``hclk`` edge at which ``hresetn`` is low. An edge in reset that samples a
-transfer (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` all 1) clears it
-instead. The internal reset ends two edges after ``hresetn`` is sampled high. A
+reset sets at every edge that neither samples a transfer nor follows an edge
+that did, so it is 1 from the third ``hclk`` edge at which ``hresetn`` is low.
+An edge in reset that samples a transfer (``ahb_hsel``, ``ahb_htrans[1]`` and
+``ahb_hready`` all 1) clears it instead, and the next edge keeps it at 0, so
+the transfer stays held while ``ahb_hready`` is 0. The internal reset ends two edges after ``hresetn`` is sampled high. A
 transfer whose address phase is sampled in that window is not taken in reset.
 The block holds it with ``ahb_hreadyout`` at 0 and decodes it at the first edge
 without reset (the sixth edge after ``hresetn`` is first sampled low, for a
