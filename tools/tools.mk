@@ -135,12 +135,13 @@ xcheck: $(XCHECK_FILES)
 # the latches of the clock gates that synthesis adds must settle through the resets as the registers do.
 XCHECK_NETLIST_DIR := $(BUILD_DIR)/xcheck_netlist
 XCHECK_NETLIST ?= $(FINAL_NETLIST)
+XCHECK_BENCH ?= tb/mlse_reset_x_tb.sv
 
-xcheck-netlist: $(XCHECK_NETLIST) scripts/scan_chains.py tb/mlse_reset_x_tb.sv models/fakeram7_128x64.sv
+xcheck-netlist: $(XCHECK_NETLIST) scripts/scan_chains.py $(XCHECK_BENCH) models/fakeram7_128x64.sv
 	mkdir -p $(XCHECK_NETLIST_DIR)
 	python3 scripts/scan_chains.py $(XCHECK_NETLIST) --models $(XCHECK_NETLIST_DIR)/cells
 	printf '%s\n' $$(cat $(XCHECK_NETLIST_DIR)/cells/cells.f) models/fakeram7_128x64.sv $(XCHECK_NETLIST) \
-	  tb/mlse_reset_x_tb.sv > $(XCHECK_NETLIST_DIR)/files.f
+	  $(XCHECK_BENCH) > $(XCHECK_NETLIST_DIR)/files.f
 	poppy sim -f $(XCHECK_NETLIST_DIR)/files.f --top mlse_reset_x_tb --seed $(SIM_SEED) --threads $(THREADS) \
 	  -nospecify 2>&1 | tee $(XCHECK_NETLIST_DIR)/run.log
 	tail -n 1 $(XCHECK_NETLIST_DIR)/run.log | grep -qx 'XCHECK PASS'
