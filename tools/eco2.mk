@@ -52,3 +52,9 @@ eco2-spares-cases: $(FINAL_DB) $(ECO2_SYNTH_NETLIST) tests/cases/eco_spares_too_
 	  echo "eco2-spares-cases: the stage took a patch with too many flops"; exit 1; fi
 	grep 'eco_spares: no free' $(ECO2_CASE_DIR)/spares.log
 	echo "eco2-spares-cases: the stage stopped on too many flops as it must"
+
+# Clock arrival and slack of the new flops, one corner a session
+$(ECO2_DIR)/reports/eco_flop_%.rpt: $(ECO2_FINAL_DB) flow/eco_report.tcl
+	mkdir -p $(ECO2_LOG_DIR)
+	$(ECO2_STAGE_ENV) CORNERS=$* IN=$(ECO2_FINAL_DB) SPARES=$(ECO2_DIR)/reports/eco_spares.rpt OUT=$@ \
+	  $(ROUTER) flow/eco_report.tcl 2>&1 | tee $(ECO2_LOG_DIR)/report_$*.log
