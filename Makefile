@@ -64,7 +64,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 # Inputs of each stage
 # A layout stage reads its own script and every shared script of the flow, besides the result of the stage before.
 # The ECO scripts and the picture scripts are no base stage's input: each picture has its own rule.
-FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) eco eco_image eco_spares eco_route eco_final image spares_image,flow/$(stage).tcl), \
+FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) image spares_image,flow/$(stage).tcl) flow/eco%.tcl, \
   $(sort $(wildcard flow/*.tcl)))
 SDC_INPUTS := constraints/func.sdc /opt/signoff/sdc.tcl
 INPUTS_synth := design.json $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl $(LIB_SOURCES) $(LIB_PLAIN)
@@ -312,7 +312,8 @@ $(ECO2_FINAL_DIR)/region.png: $(ECO2_FINAL_DEF) flow/eco_image.tcl
 # The project's own checks on the ECO's layout, then its sign-off
 # The shape count fails if a frozen layer changed. The four-state reset bench and the unit benches are the patched
 # ones, the scan shift bench is the base's.
-eco2-checks: $(ECO2_VIEWS_DIR)/stamp $(ECO2_FINAL_DIR)/$(DESIGN).png $(ECO2_FINAL_DIR)/region.png
+eco2-checks: $(ECO2_VIEWS_DIR)/stamp $(ECO2_FINAL_DIR)/$(DESIGN).png $(ECO2_FINAL_DIR)/region.png \
+  $(ECO2_DIR)/reports/eco_flop_ss.rpt $(ECO2_DIR)/reports/eco_flop_ff.rpt
 	scripts/layer_changes --base $(FINAL_DEF) --changed $(ECO2_FINAL_DEF) --report $(ECO2_DIR)/reports/layer_changes.rpt
 	scripts/check_views --views $(ECO2_VIEWS_DIR) --def $(ECO2_FINAL_DEF) --gds $(ECO2_FINAL_GDS) --pins $(PIN_TABLE)
 	python3 tests/cases/views_bad_inputs.py --views $(ECO2_VIEWS_DIR) --def $(ECO2_FINAL_DEF) --gds $(ECO2_FINAL_GDS)
@@ -392,10 +393,12 @@ xcheck-placed: $(PLACE_DB)
 
 # Continuous integration
 # Three lanes run side by side, each with its own thread count; the steps of a lane run in order. The mutants and the
-# bench take the longest, so each has a lane, and the flow through placement with its checks takes the third.
-CI_LANE_1 := tools-check bench-checks
+# bench take the longest, so each has a lane, and the flow through placement with its checks takes the third. The
+# patched benches of release 1.3 run on its patched RTL in the first and third lanes.
+CI_LANE_1 := tools-check bench-checks eco2-bench
 CI_LANE_2 := mutants
-CI_LANE_3 := model-cases xcheck registers unit scan-cases place check check-cases scan xcheck-placed equiv early
+CI_LANE_3 := model-cases xcheck registers unit eco2-unit scan-cases place check check-cases scan xcheck-placed equiv \
+  early
 CI_THREADS_1 := 5
 CI_THREADS_2 := 6
 CI_THREADS_3 := 4

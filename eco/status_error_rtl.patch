@@ -1,6 +1,5 @@
-diff -ruN a/rtl/mlse_regs.sv b/rtl/mlse_regs.sv
---- a/rtl/mlse_regs.sv	2026-12-24 06:37:19.946885785 +0000
-+++ b/rtl/mlse_regs.sv	2026-12-24 06:37:20.079661499 +0000
+--- a/rtl/mlse_regs.sv
++++ b/rtl/mlse_regs.sv
 @@ -59,6 +59,9 @@
    logic       loaded;
    logic       enable_check;

@@ -399,8 +399,8 @@ foreach {kind master} $kind_masters {
 puts "eco_spares: $total spares taken"
 
 # Take the wires off every net whose pins changed, and list them with the new nets
-# A net left with its driver alone, such as a tie whose last spare was taken, loses its wire and its driver, whose
-# output stays open like a free spare's.
+# A net left with its driver alone, such as a tie whose last spare was taken, keeps that pin without a wire, so the
+# driver stays connected as it was.
 set changed {}
 set start_changed 0
 foreach net [$block getNets] {
@@ -411,15 +411,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    puts $log "net $name has no load left and is removed from [net_pins $net]"
-    $net setDoNotTouch 0
-    foreach iterm [$net getITerms] {
-      set held [[$iterm getInst] isDoNotTouch]
-      [$iterm getInst] setDoNotTouch 0
-      $iterm disconnect
-      [$iterm getInst] setDoNotTouch $held
-    }
-    odb::dbNet_destroy $net
+    puts $log "net $name has no load left and keeps [net_pins $net] without a wire"
     continue
   }
   lappend changed $name
