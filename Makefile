@@ -306,7 +306,7 @@ $(ECO2_FINAL_DIR)/$(DESIGN).png: $(ECO2_FINAL_DEF) flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IN=$(ECO2_FINAL_DEF) OUT=$@ openroad -exit -no_init flow/image.tcl
 
 $(ECO2_FINAL_DIR)/region.png: $(ECO2_FINAL_DEF) flow/eco_image.tcl
-	QT_QPA_PLATFORM=offscreen IN=$(ECO2_FINAL_DEF) OUT=$@ MATCH="$(ECO2_TAKEN)" openroad -exit -no_init \
+	QT_QPA_PLATFORM=offscreen IN=$(ECO2_FINAL_DEF) OUT=$@ MATCH="$(ECO2_TAKEN)" FRAME_NETS=1 openroad -exit -no_init \
 	  flow/eco_image.tcl
 
 # The project's own checks on the ECO's layout, then its sign-off

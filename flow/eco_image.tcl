@@ -52,12 +52,22 @@ foreach net [$block getNets] {
   }
 }
 
-# Frame the cells with a margin of 5 um
+# Frame the cells with a margin of 5 um, and with FRAME_NETS set every cell on their nets of 16 pins at most as well
+set framed $cells
+if {[info exists ::env(FRAME_NETS)] && $::env(FRAME_NETS)} {
+  foreach name [dict keys $kept] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 16} continue
+    foreach iterm [$net getITerms] {
+      lappend framed [$iterm getInst]
+    }
+  }
+}
 set x_min 1e9
 set y_min 1e9
 set x_max -1e9
 set y_max -1e9
-foreach inst $cells {
+foreach inst $framed {
   set box [$inst getBBox]
   set x_min [expr {min($x_min, [$box xMin])}]
   set y_min [expr {min($y_min, [$box yMin])}]
