@@ -15,6 +15,49 @@ that run 7 did not measure say where they come from. The kit's SRAM has a
 timing view for the typical corner only and an empty layout. Every figure that
 rests on them is marked as an estimate.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one register bit more, ``STATUS.error``,
+made in the metal layers alone on spare cells of the 1.2 base. Cells, their
+places, the outline, every pin, the power grid and the clock tree are those of
+release 1.2, and so are M6 to M9 with their vias, so the lane floorplan and
+the top-level masks from M6 up take release 1.3 as they are. The change needs
+new masks for M2 to M5 and V1 to V4; M1 and V5 are unchanged too. Take the
+hand-off views from ``build/eco2/views`` (see :doc:`release`).
+
+What software sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - change
+   * - ``STATUS`` bit 3 ``error``
+     - 1 once the block has given an ERROR response since the flag was last
+       cleared, whatever the cause; cleared by writing 1 to bit 3 (a byte
+       write to 0x04, a halfword write to 0x04 or a word write to STATUS) and
+       by the AHB reset; writes to STATUS still complete with OKAY and change
+       no other bit
+
+A driver that checks each write's response needs no change. A driver that
+cannot see responses, or wants one check for a sequence, clears the flag with
+a write of 0x8 to STATUS, makes its accesses and reads STATUS at the end: bit 3
+at 1 means that at least one access was refused. The table-loading sequence
+of release 1.1 stays as it is, and can end with that read in place of the
+check of every table write. In release 1.2 bit 3 read 0, so a driver that
+masks STATUS must let bit 3 through, and one that compares the whole word
+must mask bit 3. The flag is undefined after power-up and after a scan session
+until the AHB reset, which the bring-up sequence applies anyway.
+
+The flag is a spare scan flop, which joins the ``hclk`` chain (chain 7) in
+one hop. That chain now holds 453 flops and is inverted: ``scan_out[7]``
+gives the complement of the bit that entered ``scan_in[7]`` 453 shift cycles
+before, where release 1.2 gave the bit itself. Chains 0 to 6 are unchanged.
+Test patterns must be generated again for chain 7. Power, timing at the ports
+and the clock insertion of the table below are those of release 1.2 (the new
+flop's clock arrives within 1 ps of its leaf's other flops).
+
 Release 1.2
 -----------
 
@@ -635,7 +678,8 @@ and holds both internal resets inactive. Both modes hold ``scan_en``
 constant, so no path from it is timed, and you must change it only while both
 clocks are stopped. After a scan session, drive ``scan_en`` to 0, apply both
 resets and write the tables. In release 1.1 the ``hclk`` chain (chain 7) holds
-452 flops, the 48 loaded flags included.
+452 flops, the 48 loaded flags included, and in release 1.3 it holds 453 and
+is inverted (see Release 1.3).
 
 Estimates
 ---------

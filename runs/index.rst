@@ -229,3 +229,33 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 12,496
      - :doc:`012_eco_trial`
+   * - 22
+     - ca02e20
+     - release 1.3 ECO on spare cells, first layout: sign-off's frozen check failed on the new flop as a clock sink, which the configuration then lists
+     - not run
+     - not run
+     - not run
+     - 0 (M2 to M5 only)
+     - 0 (router)
+     - 12,494
+     - :doc:`013_spare_eco`
+   * - 23
+     - ca02e20 with the sink listed
+     - sign-off's logic, layout, decks and timing checks under --only: 22 passed, but 1 cell counted as removed (a tie left with no connection)
+     - +41.7
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - 12,494
+     - :doc:`013_spare_eco`
+   * - 24
+     - 96bb303
+     - the tie keeps its net: frozen 14 of 14 with no cell added, removed, moved or resized, 24 nets rerouted; structure, routing and LVS passed; own checks passed
+     - not run
+     - not run
+     - +18.3 at the new flop (FF, own report)
+     - 0
+     - not run
+     - 12,494
+     - :doc:`013_spare_eco`
