@@ -37,3 +37,22 @@ mlse_eco1,setup_slack_ns,0.052601
 mlse_eco1,synth_cells,64491
 mlse_eco1,timed_endpoints,47293
 mlse_eco1,wire_length_um,437720
+mlse_eco2,bench_cycles,5158
+mlse_eco2,bench_latency_first_max_cycles,981
+mlse_eco2,bench_latency_max_cycles,996
+mlse_eco2,bench_steady_end_ns,1369.9
+mlse_eco2,bench_steady_start_ns,801
+mlse_eco2,bench_symbols_per_cycle_per_unit,0.75
+mlse_eco2,cell_area_um2,9877.37
+mlse_eco2,core_area_um2,26685.3
+mlse_eco2,die_area_um2,28441.9
+mlse_eco2,excepted_endpoints,48
+mlse_eco2,exceptions,22
+mlse_eco2,hold_slack_ns,0.015517
+mlse_eco2,max_delays_ns,1.111
+mlse_eco2,period_ns,1.111
+mlse_eco2,power_mw,51.98
+mlse_eco2,setup_slack_ns,0.041671
+mlse_eco2,synth_cells,57030
+mlse_eco2,timed_endpoints,48337
+mlse_eco2,wire_length_um,365699
