@@ -54,9 +54,11 @@ The flag is a spare scan flop, which joins the ``hclk`` chain (chain 7) in
 one hop. That chain now holds 453 flops and is inverted: ``scan_out[7]``
 gives the complement of the bit that entered ``scan_in[7]`` 453 shift cycles
 before, where release 1.2 gave the bit itself. Chains 0 to 6 are unchanged.
-Test patterns must be generated again for chain 7. Power, timing at the ports
-and the clock insertion of the table below are those of release 1.2 (the new
-flop's clock arrives within 1 ps of its leaf's other flops).
+Test patterns must be generated again for chain 7. Power and the clock insertion of the table below are those of release 1.2.
+The new flop's clock arrives within 1 ps of its leaf's other flops, and as a
+register on the path to ``ahb_hrdata[3]`` it stands 8.2 ps after the ``hclk``
+mean at SS in sign-off's clocks check of run 25, the worst port register over
+the corners (limit 30 ps); the port budgets are met as in release 1.2.
 
 Release 1.2
 -----------

@@ -12,6 +12,12 @@ signed it off.
      - commit
      - sign-off configuration
      - rebuild from a checkout of the commit
+   * - 1.3
+     - ``22b89a0``
+     - ``signoff/mlse_eco2.toml`` (the base with ``signoff/mlse.toml``)
+     - ``make signoff`` builds and signs off the 1.2 base, then the ECO;
+       ``make build/eco2/views/stamp`` builds the 1.3 views
+       (``build/eco2/views``)
    * - 1.2
      - ``9dc5aa2``
      - ``signoff/mlse.toml``
@@ -33,6 +39,65 @@ from an older commit's, so with the current lock an older release rebuilds in
 full and passes every check but the lock. The 1.1 views were rebuilt this way
 from a clean checkout of ``d64c420`` on the day of release 1.2, and their LEF
 is the source of ``doc/pins_1.1.tsv``.
+
+Release 1.3
+-----------
+
+Release 1.3 of IRURTZUN-MLSE is commit ``22b89a0``. It is release 1.2 with one
+register bit more, ``STATUS.error``, which every ERROR response sets and a
+write of 1 to bit 3 of STATUS clears (see :doc:`interface`). The change is
+made in the metal layers alone on the routed release 1.2 database: nine spare
+cells of the cluster ``c5r0`` take its gates and its flop, no cell is added,
+removed, moved or resized, and only the 24 nets that it touches are routed
+again, on M2 to M5. M1, V5 and M6 to M9 with their vias keep the masks of
+release 1.2, so the change needs new masks for M2 to M5 and V1 to V4 only.
+
+The sources of release 1.2 are locked and unchanged, and ``make`` rebuilds
+the 1.2 base from them. The change is ``eco/status_error_rtl.patch`` and
+``eco/status_error_bench.patch``, which ``make`` applies to a copy under
+``build/eco2/src``, and ``eco/status_error.v``, the gate-level patch that the
+spare stage puts on spare cells (``flow/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view of release 1.3
+     - file
+   * - GDS (standard cells merged, SRAM cells empty)
+     - ``build/eco2/final/mlse.gds``
+   * - LEF abstract
+     - ``build/eco2/views/mlse.lef``
+   * - Liberty at SS and FF, one corner a session
+     - ``build/eco2/views/mlse_ss.lib``, ``build/eco2/views/mlse_ff.lib``
+   * - netlist
+     - ``build/eco2/views/mlse.v``
+   * - SPEF
+     - ``build/eco2/views/mlse.spef``
+   * - SDC of both modes
+     - ``build/eco2/views/func.sdc``, ``build/eco2/views/shift.sdc``
+
+Run 25 is its release run. Commit ``f868c6e``, whose build inputs are those of
+``22b89a0`` (which adds the run's record), was cloned into an empty folder
+with a copy of the locked limits beside it, and ``make signoff THREADS=8
+ECO2_SIGNOFF_ARGS=--record`` ran in 124 minutes. It rebuilt the 1.2 base, whose
+final DEF equals run 20's byte for byte, and signed it off against the
+record of release 1.2; it then made the ECO, ran the project's own checks on
+its layout, all of which passed, and signed it off:
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   layer_changes: PASS, M6, V6, M7, V7, M8, V8, M9 unchanged
+   PASS  frozen       14 of 14 items passed
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  equiv        6 of 6 items passed
+   PASS  goals        11 of 11 items passed
+   SIGNOFF PASS mlse_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+No cell was added, removed, moved or resized, and 24 nets were routed again
+(goal at most 80). Setup slack stays +41.7 ps at SS and hold slack +15.5 ps at
+FF, power is 51.98 mW and cell area 9,877.4 um2, the figures of release 1.2.
+``runs/013_spare_eco.rst`` records runs 22 to 25.
 
 Release 1.2
 -----------
@@ -212,4 +277,4 @@ run.
 Open items
 ----------
 
-The README lists what is open at release 1.1.
+The README lists what is open at release 1.3.

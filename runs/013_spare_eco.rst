@@ -1,4 +1,4 @@
-Runs 22 to 24: the release 1.3 ECO on spare cells
+Runs 22 to 25: the release 1.3 ECO on spare cells
 =================================================
 
 Release 1.3 adds ``STATUS.error`` to release 1.2 in the metal layers alone.
@@ -225,3 +225,80 @@ stopped on the bad patch of twenty flops as it must::
    * - IR drop, worse rail
      - 2.66%
      - 2.66%
+
+Run 25: the release run
+-----------------------
+
+Commit f868c6e was cloned into an empty folder with a copy of the locked
+limits beside it, and ``make signoff THREADS=8 ECO2_SIGNOFF_ARGS=--record``
+ran alone on the machine in 124 minutes. It rebuilt the 1.2 base, whose final
+DEF equals run 20's byte for byte, and signed it off with its record compared:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mlse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It then made the ECO, whose final DEF equals run 24's byte for byte, and ran
+the project's own checks on it, all of which passed (shape count, views check
+with the pin table and its 25 bad copies, scan shift, four-state reset of the
+ECO's netlist and of the patched RTL, 19 unit bench runs, floorplan check,
+SLVT share, the spare stage's bad patch). The ECO's sign-off:
+
+.. code-block:: text
+
+   PASS  frozen       14 of 14 items passed, 213 s
+   PASS  equiv        6 of 6 items passed, 1483 s
+   PASS  bench        16 of 16 items passed, 4006 s
+   PASS  coverage     3 of 3 items passed, 4090 s
+   PASS  gatesim      24 of 24 items passed, 4292 s
+   PASS  drc          3 of 3 items passed, 4317 s
+   PASS  mutants      2 of 2 items passed, 4508 s
+   PASS  goals        11 of 11 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mlse_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Goals of release 1.3 (run 25)
+   :header-rows: 1
+
+   * - goal
+     - bar
+     - measured
+   * - cells added, removed, moved, resized
+     - at most 0 each
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - at most 80
+     - 24
+   * - setup slack at SS
+     - at least +25 ps
+     - +41.7 ps
+   * - hold slack at FF
+     - at least +10 ps
+     - +15.5 ps
+   * - power on the workload at SS
+     - at most 52.5 mW
+     - 51.98 mW
+   * - cell area
+     - at most 10,170 um2
+     - 9,877.4 um2
+
+Coverage on the patched RTL is 100% of lines and 308 of 309 branches, and the
+mutants 26 of 30 and 16 of 20, with the same survivors as release 1.2 and none
+drawn in the new logic. The worst port register is now the new flop, 8.2 ps
+after the ``hclk`` mean at SS (limit 30 ps); the IR drop is 2.66% on VSS and
+2.57% on VDD. While the ECO's sign-off ran, two simulator builds of its gate
+simulation took 19 and 17 GB at once and the machine had 2 GB free; run 19 of
+release 1.2 was lost to the same peak, so a release run should have the
+machine to itself. The record of run 25 is ``runs/signoff.csv``
+(``mlse_eco2`` rows), which commit 22b89a0 adds.
+
+CI
+--
+
+``.ci/run`` on a clean checkout of 22b89a0 with an empty ``HOME``, after run
+25 had ended: 17 steps passed, 0 failed, in 1,968 s (33 minutes). The lanes
+ended at 23, 12 and 10 minutes after the start of their steps: the first ran
+``bench-checks`` in 9 minutes and ``eco2-bench`` in 24, of which about 22
+were the simulator build of the patched bench in one compiler process at up
+to 17 GB. CI misses its 20-minute aim for that reason; the README lists it.

@@ -259,3 +259,13 @@ standard-cell area reported by the placement stage, SRAMs included.
      - not run
      - 12,494
      - :doc:`013_spare_eco`
+   * - 25
+     - f868c6e (release 1.3 is 22b89a0)
+     - release run from a clean checkout: the 1.2 base SIGNOFF PASS with its record compared, the ECO SIGNOFF PASS with [frozen] and its goals met
+     - +41.7
+     - 0
+     - +15.5 (FF)
+     - 0
+     - 0
+     - 12,494
+     - :doc:`013_spare_eco`
