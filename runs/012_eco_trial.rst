@@ -15,6 +15,9 @@ AHB read multiplexer, of the kind that a register map fix brings. Only
 Commands
 --------
 
+The trial's inputs were taken out of the head at release 1.3, whose ECO
+replaces the trial; commit 59659ff holds them under ``tests/cases/eco_trial``.
+
 In a clean checkout of 577eb64, with the build folder of run 20 copied in
 (every stage up to date), from the project's root::
 
