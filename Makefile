@@ -21,7 +21,7 @@ MODEL_FILES := $(sort $(wildcard models/*.sv))
 BENCH_TOP := $(call design_field,["bench"]["top"])
 BENCH_FILES := $(call design_field,["bench"]["files"])
 BENCH_PERIOD := $(call design_field,["clocks"][0]["period_ns"])
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)_1g.toml
 
 # Slow corner Liberty, SRAM last
 # Synthesis maps to RVT and LVT, with flops and clock gates from RVT. Repair in layout may also take SLVT cells, so
@@ -93,7 +93,7 @@ $(STAMP_DIR)/finish.sha: $(ROUTE_DB)
 $(STAMP_DIR)/views.sha: $(FINAL_DB)
 
 .PHONY: all synth floorplan pdn place cts route finish views picture signoff sim lint equiv early check check-cases model-cases xcheck xcheck-netlist xcheck-placed scan scan-cases registers \
-  views-check views-cases unit eco eco-base eco-signoff eco-checks eco2 eco2-sources eco2-signoff eco2-checks eco2-unit eco2-bench eco2-spares-cases \
+  views-check views-cases unit eco eco-base eco-signoff eco-checks eco2 eco2-signoff eco2-checks eco2-spares-cases \
   function bench-checks mutants ci ci-steps ci-lanes tools-check FORCE
 FORCE:
 
@@ -128,7 +128,7 @@ spares-picture: $(BUILD_DIR)/spares.png
 $(BUILD_DIR)/spares.png: $(PLACE_DEF) flow/spares_image.tcl
 	QT_QPA_PLATFORM=offscreen IN=$(PLACE_DEF) OUT=$@ openroad -exit -no_init flow/spares_image.tcl
 
-# Full sign-off and the project's own checks on the final layout of the base, then on the ECO of release 1.3
+# Full sign-off and the project's own checks on the final layout
 signoff: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) views picture
 	$(MAKE) views-check views-cases
@@ -136,8 +136,8 @@ signoff: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) xcheck xcheck-netlist model-cases registers
 	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF)
 	scripts/slvt_share $(FINAL_DEF)
+	$(MAKE) eco2-spares-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) eco2-signoff
 
 # Functional ECO on a routed base
 # ECO_BASE is a folder that holds a routed base: final/mlse.odb, final/mlse.def and the netlist synth/mlse.v that it
@@ -231,23 +231,18 @@ eco-checks: $(ECO_VIEWS_DIR)/stamp $(ECO_FINAL_DIR)/$(DESIGN).png $(ECO_FINAL_DI
 	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(ECO_FINAL_DEF)
 	scripts/slvt_share $(ECO_FINAL_DEF)
 
-# Release 1.3: STATUS.error in the metal layers alone, on the spare cells of the release 1.2 base
-# The patches in eco/ are applied to a copy of the locked sources under the build folder, so the files that build the
-# base never change. The gate-level patch names the base's nets, and the spare stage puts each of its gates on a
-# spare cell of the routed base. Only the changed nets are routed again, on M5 and below, with every other net held
-# as it is, and their wires are spliced into the base's DEF.
+# Metal-only change on the spare cells of the routed base
+# ECO2_GATES is a gate-level patch that names the base's nets and a spare kind for each gate (eco/README.rst), and
+# ECO2_NETLIST the synthesized netlist of the changed RTL, which names the register of each new flop; the base's own
+# netlist serves a patch that adds no flop. The spare stage puts each gate on a spare cell of the routed base. Only
+# the changed nets are routed again, on M5 and below, with every other net held as it is, and their wires are spliced
+# into the base's DEF. ECO2_CONFIG is the change's sign-off configuration, which names the base's DEF under [frozen].
 ECO2 := eco2
 ECO2_DIR := build/$(ECO2)
-ECO2_SRC := $(ECO2_DIR)/src
-ECO2_PATCHES := eco/status_error_rtl.patch $(wildcard eco/status_error_bench.patch)
-ECO2_GATES ?= eco/status_error.v
-ECO2_DESIGN := $(ECO2_DIR)/design.json
+ECO2_GATES ?=
+ECO2_NETLIST ?= $(SYNTH_NETLIST)
 ECO2_STAMP_DIR := $(ECO2_DIR)/stamps
 ECO2_LOG_DIR := $(ECO2_DIR)/logs
-ECO2_RTL_FILES := $(addprefix $(ECO2_SRC)/,$(RTL_FILES))
-ECO2_BENCH_FILES := $(addprefix $(ECO2_SRC)/,$(BENCH_FILES))
-ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
-ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/$(DESIGN).v
 ECO2_PATCHED_DB := $(ECO2_DIR)/patched.odb
 ECO2_PATCHED_DEF := $(ECO2_DIR)/patched.def
 ECO2_CHANGED_NETS := $(ECO2_DIR)/changed_nets.txt
@@ -260,14 +255,10 @@ ECO2_FINAL_DEF := $(ECO2_FINAL_DIR)/$(DESIGN).def
 ECO2_FINAL_GDS := $(ECO2_FINAL_DIR)/$(DESIGN).gds
 ECO2_FINAL_NETLIST := $(ECO2_FINAL_DIR)/$(DESIGN).v
 ECO2_VIEWS_DIR := $(ECO2_DIR)/views
-ECO2_CONFIG := signoff/mlse_$(ECO2).toml
+ECO2_CONFIG ?=
 ECO2_REACH ?= 40
 
-LOCKED_SOURCES := design.json $(RTL_FILES) $(sort $(wildcard model/* models/* tb/*.sv tb/pending tb/unit/*))
-
-ECO2_INPUTS_sources := $(LOCKED_SOURCES) $(ECO2_PATCHES) scripts/eco_design.py
-ECO2_INPUTS_synth := $(ECO2_DESIGN) $(ECO2_RTL_FILES) $(SDC_INPUTS) tools/synth.tcl $(LIB_SOURCES) $(LIB_PLAIN)
-ECO2_INPUTS_spares := $(FINAL_DB) $(ECO2_GATES) $(ECO2_SYNTH_NETLIST) flow/eco_spares.tcl $(FLOW_SHARED)
+ECO2_INPUTS_spares := $(FINAL_DB) $(ECO2_GATES) $(ECO2_NETLIST) flow/eco_spares.tcl $(FLOW_SHARED)
 ECO2_INPUTS_route := $(ECO2_PATCHED_DEF) $(ECO2_CHANGED_NETS) flow/eco_route.tcl flow/eco_final.tcl flow/finish.tcl scripts/def_splice \
   $(FLOW_SHARED) scripts/clock_report $(SDC_INPUTS)
 ECO2_INPUTS_views := $(ECO2_FINAL_DB) flow/views.tcl $(FLOW_SHARED) constraints/func.sdc constraints/shift.sdc
@@ -277,29 +268,16 @@ $(ECO2_STAMP_DIR)/%.sha: FORCE
 	@sha256sum $(ECO2_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO2_STAMP_DIR)/synth.sha: $(ECO2_DESIGN)
-$(ECO2_STAMP_DIR)/spares.sha: $(FINAL_DB) $(ECO2_SYNTH_NETLIST)
+$(ECO2_STAMP_DIR)/spares.sha: $(FINAL_DB) $(ECO2_NETLIST)
 $(ECO2_STAMP_DIR)/route.sha: $(ECO2_PATCHED_DEF)
 $(ECO2_STAMP_DIR)/views.sha: $(ECO2_FINAL_DB)
 
-# Copy the locked sources and apply the patches
-$(ECO2_DESIGN): $(ECO2_STAMP_DIR)/sources.sha
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp --parents $(LOCKED_SOURCES) $(ECO2_SRC)
-	for patch in $(ECO2_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO2_SRC) < $$patch; done
-	python3 scripts/eco_design.py $(ECO2_SRC)/design.json $(ECO2_SRC) $@
-
-$(addprefix $(ECO2_SRC)/,$(LOCKED_SOURCES)): $(ECO2_DESIGN) ;
-
-eco2-sources: $(ECO2_DESIGN)
-
-# Tool commands of the release 1.3 stages
+# Tool commands of the spare stage
 include tools/eco2.mk
 
 eco2: $(ECO2_FINAL_DB)
 
-# Layout pictures of the ECO: the block, and the changed region with the spares taken and their nets
+# Layout pictures of the change: the block, and the changed region with the spares taken and their nets
 ECO2_TAKEN = $$(awk '$$3 ~ /^spare_c[0-9]+r[0-9]+_[0-9]+$$/ {print $$3}' $(ECO2_DIR)/reports/eco_spares.rpt)
 
 $(ECO2_FINAL_DIR)/$(DESIGN).png: $(ECO2_FINAL_DEF) flow/image.tcl
@@ -309,36 +287,23 @@ $(ECO2_FINAL_DIR)/region.png: $(ECO2_FINAL_DEF) flow/eco_image.tcl
 	QT_QPA_PLATFORM=offscreen IN=$(ECO2_FINAL_DEF) OUT=$@ MATCH="$(ECO2_TAKEN)" FRAME_NETS=1 openroad -exit -no_init \
 	  flow/eco_image.tcl
 
-# The project's own checks on the ECO's layout, then its sign-off
-# The shape count fails if a frozen layer changed. The four-state reset bench and the unit benches are the patched
-# ones, the scan shift bench is the base's.
+# The project's own checks on the change's layout, then its sign-off
+# The shape count fails if a frozen layer changed.
 eco2-checks: $(ECO2_VIEWS_DIR)/stamp $(ECO2_FINAL_DIR)/$(DESIGN).png $(ECO2_FINAL_DIR)/region.png \
   $(ECO2_DIR)/reports/eco_flop_ss.rpt $(ECO2_DIR)/reports/eco_flop_ff.rpt
 	scripts/layer_changes --base $(FINAL_DEF) --changed $(ECO2_FINAL_DEF) --report $(ECO2_DIR)/reports/layer_changes.rpt
 	scripts/check_views --views $(ECO2_VIEWS_DIR) --def $(ECO2_FINAL_DEF) --gds $(ECO2_FINAL_GDS) --pins $(PIN_TABLE)
 	python3 tests/cases/views_bad_inputs.py --views $(ECO2_VIEWS_DIR) --def $(ECO2_FINAL_DEF) --gds $(ECO2_FINAL_GDS)
 	$(MAKE) scan SCAN_DEF=$(ECO2_FINAL_DEF) SCAN_NETLIST=$(ECO2_FINAL_NETLIST) SCAN_DIR=$(ECO2_DIR)/scan
-	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO2_FINAL_NETLIST) XCHECK_BENCH=$(ECO2_SRC)/tb/mlse_reset_x_tb.sv \
-	  XCHECK_NETLIST_DIR=$(ECO2_DIR)/xcheck_netlist
-	$(MAKE) eco2-unit
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO2_FINAL_NETLIST) XCHECK_NETLIST_DIR=$(ECO2_DIR)/xcheck_netlist
 	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(ECO2_FINAL_DEF)
 	scripts/slvt_share $(ECO2_FINAL_DEF)
 	$(MAKE) eco2-spares-cases
 
-# ECO2_SIGNOFF_ARGS passes options to the ECO's sign-off alone, such as --record.
 eco2-signoff: $(ECO2_FINAL_DB) $(ECO2_FINAL_DEF) $(ECO2_FINAL_GDS)
+	test -n "$(ECO2_CONFIG)" || { echo "eco2-signoff: set ECO2_CONFIG to the change's sign-off configuration"; exit 1; }
 	$(MAKE) eco2-checks
 	signoff run $(ECO2_CONFIG) -j $(THREADS) $(ECO2_SIGNOFF_ARGS)
-
-# Patched unit benches and four-state reset bench on the patched RTL
-eco2-unit: $(ECO2_DESIGN)
-	$(MAKE) xcheck XCHECK_FILES="$(ECO2_RTL_FILES) $(MODEL_FILES) $(ECO2_SRC)/tb/mlse_reset_x_tb.sv" \
-	  XCHECK_DIR=$(ECO2_DIR)/xcheck
-	$(ECO2_SRC)/tb/unit/run_unit_tests.sh -b $(CURDIR)/$(ECO2_DIR)/unit
-
-# Patched top-level bench on the patched RTL in sign-off's own run, as CI runs it
-eco2-bench: $(ECO2_DESIGN)
-	signoff run $(ECO2_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/eco2_bench
 
 # Outline and pins of release 1.1, which every later release must keep
 # The table is written from the LEF of release 1.1. RELEASE_CHECKOUT names a checkout of its commit in which
@@ -393,11 +358,10 @@ xcheck-placed: $(PLACE_DB)
 
 # Continuous integration
 # Three lanes run side by side, each with its own thread count; the steps of a lane run in order. The mutants and the
-# bench take the longest, so each has a lane, and the flow through placement with its checks takes the third. The
-# patched benches of release 1.3 run on its patched RTL in the first and third lanes.
-CI_LANE_1 := tools-check bench-checks eco2-bench
+# bench take the longest, so each has a lane, and the flow through placement with its checks takes the third.
+CI_LANE_1 := tools-check bench-checks
 CI_LANE_2 := mutants
-CI_LANE_3 := model-cases xcheck registers unit eco2-unit scan-cases place check check-cases scan xcheck-placed equiv \
+CI_LANE_3 := model-cases xcheck registers unit scan-cases place check check-cases scan xcheck-placed equiv \
   early
 CI_THREADS_1 := 5
 CI_THREADS_2 := 6

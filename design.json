@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "hclk",
@@ -54,18 +54,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=ahb_reset +seed=1",
-      "+test=both_resets +seed=1",
-      "+test=both_resets +seed=2",
-      "+test=enable +seed=1",
-      "+test=registers +seed=1",
-      "+test=reset_timing +seed=1"
+      "+test=workload +period_ns=1.0",
+      "+test=random +seed=1 +period_ns=1.0",
+      "+test=random +seed=2 +period_ns=1.0",
+      "+test=random +seed=3 +period_ns=1.0",
+      "+test=resets +seed=1 +period_ns=1.0",
+      "+test=resets +seed=2 +period_ns=1.0",
+      "+test=ahb_reset +seed=1 +period_ns=1.0",
+      "+test=both_resets +seed=1 +period_ns=1.0",
+      "+test=both_resets +seed=2 +period_ns=1.0",
+      "+test=enable +seed=1 +period_ns=1.0",
+      "+test=registers +seed=1 +period_ns=1.0",
+      "+test=reset_timing +seed=1 +period_ns=1.0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -38,14 +38,14 @@ set bus [at_mean_arrival hclk]
 # West interface
 set west_inputs [get_ports {west_in_valid west_in_data[*]}]
 set west_outputs [get_ports {west_in_ready west_dec_valid west_dec_data[*]}]
-set_input_delay {*}$core -max 722 $west_inputs
+set_input_delay {*}$core -max 650 $west_inputs
 set_input_delay {*}$core -min 0 $west_inputs
-set_output_delay {*}$core -max 722 $west_outputs
+set_output_delay {*}$core -max 650 $west_outputs
 set_output_delay {*}$core -min 0 $west_outputs
 
 # East interface
 set east_outputs [get_ports {east_dec_valid east_dec_data[*]}]
-set_output_delay {*}$core -max 500 $east_outputs
+set_output_delay {*}$core -max 450 $east_outputs
 set_output_delay {*}$core -min 0 $east_outputs
 
 # AHB interface
@@ -88,8 +88,8 @@ foreach index {0 1 2 3 4 5 6 7} {
 set_input_delay {*}$core 0 [get_ports rst_n]
 set core_reset_sync [get_cells u_rst_core.u_sync.sync_meta*]
 
-# rst_n is asynchronous and reaches only its synchronizer, so that path is held to 1111 ps without clock latency.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
+# rst_n is asynchronous and reaches only its synchronizer, so that path is held to 1000 ps without clock latency.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
 # rst_n has no phase to clk, so no hold check applies at its synchronizer.
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
 
@@ -97,24 +97,24 @@ set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
 set_input_delay {*}$bus 0 [get_ports hresetn]
 set bus_reset_sync [get_cells u_rst_ahb.u_sync.sync_meta*]
 
-# hresetn is asserted asynchronously and reaches only its synchronizer, so that path is held to 1111 ps as well.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports hresetn] -to $bus_reset_sync
+# hresetn is asserted asynchronously and reaches only its synchronizer, so that path is held to 1000 ps as well.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports hresetn] -to $bus_reset_sync
 # hresetn has no phase to hclk while it is asserted, so no hold check applies at its synchronizer.
 set_false_path -hold -from [get_ports hresetn] -to $bus_reset_sync
 
 # Table request, hclk to clk
 set request_sync [get_cells u_control.*sync_meta*]
 
-# table_req enters the clk domain only through a two-flop synchronizer, so it is held to 1111 ps without latency.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
+# table_req enters the clk domain only through a two-flop synchronizer, so it is held to 1000 ps without latency.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
 # clk and hclk have no fixed phase, so no hold check applies at the request synchronizer.
 set_false_path -hold -from [get_clocks hclk] -to $request_sync
 
 # Table acknowledge, clk to hclk
 set acknowledge_sync [get_cells u_regs.*sync_meta*]
 
-# table_ack enters the hclk domain only through a two-flop synchronizer, so it is held to 1111 ps without latency.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
+# table_ack enters the hclk domain only through a two-flop synchronizer, so it is held to 1000 ps without latency.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
 # clk and hclk have no fixed phase, so no hold check applies at the acknowledge synchronizer.
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
@@ -122,7 +122,7 @@ set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 set table_value [get_cells u_control.table_value*]
 
 # The tables cannot be written while the request is up, and the control reads them only after the synchronized
-# request, so the bus into its value register is held to 1111 ps without latency.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to $table_value
+# request, so the bus into its value register is held to 1000 ps without latency.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to $table_value
 # The tables hold still while they are read, so no hold check applies at the value register.
 set_false_path -hold -from [get_clocks hclk] -to $table_value

@@ -1,41 +1,40 @@
-ECO patches
-===========
+Metal-only changes
+==================
 
-Release 1.2 is the base of every later change. Its RTL, model, benches,
-constraints, flow stages, synthesis script and design file build the 1.2
-database unchanged, so a change after it comes as files here, which ``make``
-applies to a copy under ``build/eco2/src`` and never to the project's own
-files.
+A later change to a routed base can be made in the metal layers alone, on the
+spare cells that the base carries (the specification's Spare cells). Such a
+change comes as a gate-level patch, which ``make eco2`` puts on spare cells of
+the routed base in ``build/mlse`` and routes on M5 and below, with every other
+wire held as it was (``flow/README.rst``)::
 
-.. list-table::
-   :header-rows: 1
+    make eco2 ECO2_GATES=PATCH.v ECO2_NETLIST=NEW_NETLIST.v
+    make eco2-signoff ECO2_GATES=PATCH.v ECO2_NETLIST=NEW_NETLIST.v ECO2_CONFIG=CONFIG.toml
 
-   * - file
-     - release
-     - content
-   * - ``status_error_rtl.patch``
-     - 1.3
-     - ``STATUS.error`` in ``rtl/mlse_regs.sv``: the flag register, its set by
-       every ERROR response, its write-one-to-clear and its read as STATUS
-       bit 3
-   * - ``status_error_bench.patch``
-     - 1.3
-     - the tests of the flag in the top-level bench, the register unit bench
-       and the four-state reset bench
-   * - ``status_error.v``
-     - 1.3
-     - the gate-level patch on spare cells that makes the RTL patch in the
-       routed base, in the metal layers alone
+``ECO2_NETLIST`` is the synthesized netlist of the changed RTL, which names the
+register that each new flop implements; the base's own netlist serves a patch
+without a flop. ``ECO2_CONFIG`` is the change's sign-off configuration, which
+names the base's DEF under ``[frozen]``.
 
-The ``.patch`` files are unified diffs against the locked files, applied in
-this order with ``patch -p1`` in the copy. ``scripts/eco_design.py`` then
-writes ``build/eco2/design.json``, which points the RTL, bench and model at the
-copy, so sign-off's bench, coverage and mutant checks run on the patched
-sources.
+Patch format
+------------
 
-The gate-level patch is written by hand against the base's netlist. It names a
-spare kind and its pins for each gate, and the base's nets that it taps. The
-header of the file gives the function of every base net that it names, and
-sign-off's equivalence check proves the patched netlist against the patched
-RTL after synthesis. ``flow/README.rst`` describes the stage that puts the
-patch on spare cells and routes it.
+One instance a line: a spare kind (``INV``, ``BUF``, ``BUF4``, ``NAND2``,
+``NOR2``, ``AOI21``, ``OAI21``, ``AOI22``, ``OAI22``, ``XOR2``, ``AO22`` or
+``SDFH``), a label and the pins of the spare cell with their nets. A net that
+the base has is tapped as it is; any other net is new. An output on a net of
+the base takes that net over from its driver, whose output is left open. The
+label of a flop is the RTL register that it implements, and the stage connects
+its clock, scan enable and scan input. Net names of a base are those of its own
+synthesis, so a patch is written against the netlist of the base that it
+changes, and the header of the patch should give the function of every base
+net that it names; sign-off's equivalence check proves the result against the
+changed RTL.
+
+The stage stops with a plain message where the clusters in reach hold too few
+spares of a kind: ``tests/cases/eco_spares_too_many_flops.v`` asks for twenty
+flops on the AHB reset's input net, and ``make eco2-spares-cases``, part of
+``make signoff``, must see it refused.
+
+Release 1.3 made ``STATUS.error`` so on the release 1.2 base. Its patches (RTL,
+benches and the gate-level patch) are in its own commit, ``22b89a0``; from
+release 2.0 the function is part of the RTL.

@@ -257,7 +257,8 @@ module mlse_reset_x_tb;
 
   // Read CTRL and STATUS once after an idle stretch
   // Every bus field but HSEL and HTRANS stays unknown while idle, which the slave must ignore. The loaded flags
-  // start unknown and only the AHB reset clears them, so STATUS.loaded must read a known 0.
+  // and the error flag start unknown and only the AHB reset clears them, so STATUS.loaded and STATUS.error must
+  // read a known 0.
   initial begin
     logic [31:0] data;
     wait (ahb_released);
@@ -269,6 +270,9 @@ module mlse_reset_x_tb;
     read_register(8'h04, "STATUS", data);
     if (data[2] !== 1'b0) begin
       report_error($sformatf("STATUS.loaded is %b, not 0 after reset (STATUS %h)", data[2], data));
+    end
+    if (data[3] !== 1'b0) begin
+      report_error($sformatf("STATUS.error is %b, not 0 after reset (STATUS %h)", data[3], data));
     end
     read_done = 1'b1;
   end

@@ -299,6 +299,11 @@ module mlse_regs_tb;
   assign m_busy = m_enable || m_state != M_IDLE;
   assign m_loaded = &m_flags;
 
+  // Error flag in the current hclk cycle, and what the edge that started it did
+  logic                  m_error = 1'bx;
+  bit                    error_reset_edge = 1'b0;
+  bit                    error_clear_edge = 1'b0;
+
   function automatic bit byte_mapped(int address);
     return address < 8 || (address >= 16 && address < 64);
   endfunction
@@ -331,7 +336,7 @@ module mlse_regs_tb;
       return {31'b0, m_enable};
     end
     if (word == 1) begin
-      return STATUS_FIXED | {29'b0, m_loaded, m_ack_sync, !m_busy};
+      return STATUS_FIXED | {28'b0, m_error, m_loaded, m_ack_sync, !m_busy};
     end
     return mirror[32*(word - 4) +: 32];
   endfunction
@@ -401,13 +406,27 @@ module mlse_regs_tb;
     mirror_next = mirror;
     flags_next = m_flags;
 
+    // Step the error flag model
+    // The reset wins over a new ERROR, whose first cycle this is, and a new ERROR over a clear.
+    if (error_reset_edge) begin
+      m_error = 1'b0;
+    end else if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
+      m_error = 1'b1;
+    end else if (error_clear_edge) begin
+      m_error = 1'b0;
+    end
+    error_reset_edge = hrst;
+    error_clear_edge = 1'b0;
+
     // Check every cycle once the first reset has acted
+    // The error flag has no port, so its register is compared.
     if (!hresetn && hrst && hrst_acted) begin
       check(ahb_hreadyout === 1'b1, "HREADYOUT low while in reset");
     end
     if (checking) begin
       check(table_req === m_req, "table_req differs from the model");
       check(tables === mirror, "tables differ from the model");
+      check(dut.status_error === m_error, $sformatf("error flag %b, the model has %b", dut.status_error, m_error));
     end
 
     // A pin reset leaves the master running, as a master outside the AHB reset domain would
@@ -454,6 +473,11 @@ module mlse_regs_tb;
                             data_t.id, data_t.addr, ahb_hrdata, expected_word(data_t.addr)));
           end
           ok_write = !ahb_hresp && data_t.write;
+
+          // Note a clearing write
+          if (ok_write && data_t.addr == 8'h04 && data_t.size <= 3'd2 && ahb_hwdata[3]) begin
+            error_clear_edge = 1'b1;
+          end
           if (ok_write && data_t.addr == 8'h00) begin
             ok_ctrl_writes++;
             enable_next = ahb_hwdata[0];
@@ -947,7 +971,7 @@ module mlse_regs_tb;
     write_reg(8'h18, 3'd2, 32'h5a5a_5a5a, error);
     check(error, "table write accepted while running");
     read_reg(8'h04, 3'd2, value, error);
-    check(value == (STATUS_FIXED | 32'h6), $sformatf("STATUS while running: 0x%08x", value));
+    check(value == (STATUS_FIXED | 32'he), $sformatf("STATUS while running, after refused table writes: 0x%08x", value));
     write_reg(8'h00, 3'd0, 32'h0, error);
     write_reg(8'h1c, 3'd2, 32'h5a5a_5a5a, error);
     check(error, "table write accepted during the drain");
@@ -1119,6 +1143,278 @@ module mlse_regs_tb;
     drain_cycles = 30;
   endtask
 
+  // Error flag
+
+  task automatic expect_error(input bit want, input string where);
+    bit [31:0] status;
+    bit        error;
+    read_reg(8'h04, 3'd2, status, error);
+    check(status[3] == want && !error, $sformatf("%s: STATUS 0x%08x, expected error %0d", where, status, want));
+  endtask
+
+  task automatic set_error();
+    bit [31:0] value;
+    bit        error;
+    read_reg(8'h08 + 8'($urandom_range(0, 7)), 3'd0, value, error);
+    check(error, "unmapped read not refused");
+  endtask
+
+  task automatic clear_error();
+    bit error;
+    write_reg(8'h04, 3'd2, $urandom | 32'h8, error);
+    check(!error, "clearing write refused");
+    expect_error(1'b0, "after a clearing write");
+  endtask
+
+  // Trace a data phase and the flag
+  // Each cycle gives its response (w wait, e first ERROR cycle, o OKAY, E ERROR) and the flag in it.
+  string flag_trace;
+
+  task automatic trace_flag(input int id);
+    flag_trace = "";
+    while (!done.exists(id)) begin
+      @(negedge hclk);
+      if (data_busy && data_t.id == id && !done.exists(id)) begin
+        flag_trace = {flag_trace, ahb_hreadyout ? (ahb_hresp ? "E" : "o") : (ahb_hresp ? "e" : "w"),
+                      dut.status_error === 1'b1 ? "1" : (dut.status_error === 1'b0 ? "0" : "x")};
+      end
+    end
+  endtask
+
+  task automatic test_error_causes();
+    bit [7:0]  addrs [9] = '{8'h08, 8'h0c, 8'h40, 8'hff, 8'h01, 8'h12, 8'h06, 8'h04, 8'h10};
+    bit [2:0]  sizes [9] = '{3'd0, 3'd2, 3'd2, 3'd0, 3'd1, 3'd2, 3'd2, 3'd3, 3'd5};
+    bit [31:0] value;
+    bit        error;
+    int        id_held;
+    int        id_status;
+
+    $display("%t test: error flag set by every cause of ERROR", $realtime);
+    wait_idle(100);
+    load_tables(1'b0);
+
+    // Refuse unmapped, misaligned, oversized
+    for (int i = 0; i < 9; i++) begin
+      for (int write = 0; write < 2; write++) begin
+        clear_error();
+        if (write == 1) begin
+          write_reg(addrs[i], sizes[i], $urandom | 32'h8, error);
+        end else begin
+          read_reg(addrs[i], sizes[i], value, error);
+        end
+        check(error, $sformatf("access at 0x%02x size %0d write %0d not refused", addrs[i], sizes[i], write));
+        expect_error(1'b1, $sformatf("access at 0x%02x size %0d write %0d", addrs[i], sizes[i], write));
+      end
+    end
+
+    // Refuse a table write while busy
+    write_reg(8'h00, 3'd2, 32'h1, error);
+    clear_error();
+    write_reg(8'h14, 3'd0, $urandom, error);
+    check(error, "table write while busy not refused");
+    expect_error(1'b1, "table write while busy");
+    write_reg(8'h00, 3'd2, 32'h0, error);
+    wait_idle(200);
+
+    // Refuse an enable after a reset
+    set_error();
+    reset_bus(4);
+    expect_error(1'b0, "after an AHB reset");
+    write_reg(8'h00, 3'd2, 32'h1, error);
+    check(error, "enable with loaded 0 not refused");
+    expect_error(1'b1, "refused enable");
+
+    // Refuse held transfers
+    for (int delay = 0; delay < 2; delay++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        wait_queue_empty();
+        clear_error();
+        @(negedge hclk);
+        bus_reset = 1'b1;
+        repeat (4) begin
+          @(negedge hclk);
+        end
+        if (kind == 0) begin
+          issue(1'b1, 1'b1, 8'h00, 3'd2, 32'h1, id_held);
+        end else begin
+          issue(1'b1, 1'b0, 8'h48, 3'd2, 32'h0, id_held);
+        end
+        queue[0].allow_waits = 1'b1;
+        issue(1'b1, 1'b0, 8'h04, 3'd2, 32'h0, id_status);
+        idle_percent = 0;
+        start_delay = delay;
+        bus_reset = 1'b0;
+        wait_done(id_status);
+        check(result_error[id_held], $sformatf("held transfer %0d not refused", kind));
+        check(result_waits[id_held] >= 1, $sformatf("transfer %0d sampled %0d cycle(s) after release not held", kind,
+                                                    delay + 1));
+        check(result_data[id_status][3] && !result_error[id_status],
+              $sformatf("STATUS read behind a refused held transfer %0d: 0x%08x", kind, result_data[id_status]));
+      end
+    end
+    wait_idle(100);
+  endtask
+
+  // Write STATUS every way
+  task automatic test_error_writes();
+    bit error;
+
+    $display("%t test: writes to STATUS clear the flag, keep it or are refused", $realtime);
+    wait_idle(100);
+    for (int size = 0; size < 3; size++) begin
+      set_error();
+      write_reg(8'h04, 3'(size), $urandom | 32'h8, error);
+      check(!error, $sformatf("write of size %0d to STATUS refused", size));
+      expect_error(1'b0, $sformatf("write of size %0d with bit 3 at 1", size));
+      write_reg(8'h04, 3'(size), $urandom & ~32'h8, error);
+      expect_error(1'b0, $sformatf("write of size %0d with bit 3 at 0, flag at 0", size));
+      set_error();
+      write_reg(8'h04, 3'(size), $urandom & ~32'h8, error);
+      expect_error(1'b1, $sformatf("write of size %0d with bit 3 at 0, flag at 1", size));
+    end
+
+    // Write the lanes above byte 04
+    for (int flag = 1; flag >= 0; flag--) begin
+      if (flag == 1) begin
+        set_error();
+      end else begin
+        clear_error();
+      end
+      for (int offset = 5; offset < 8; offset++) begin
+        write_reg(8'(offset), 3'd0, 32'hffff_ffff, error);
+        check(!error, $sformatf("byte write to 0x%02x refused", offset));
+        expect_error(1'(flag), $sformatf("byte write to 0x%02x", offset));
+      end
+      write_reg(8'h06, 3'd1, 32'hffff_ffff, error);
+      check(!error, "halfword write to 0x06 refused");
+      expect_error(1'(flag), "halfword write to 0x06");
+    end
+
+    // Write misaligned and oversized
+    for (int offset = 5; offset < 8; offset += 2) begin
+      clear_error();
+      write_reg(8'(offset), 3'd1, 32'hffff_ffff, error);
+      check(error, $sformatf("halfword write to 0x%02x not refused", offset));
+      expect_error(1'b1, $sformatf("halfword write to 0x%02x", offset));
+    end
+    for (int size = 3; size < 8; size++) begin
+      clear_error();
+      write_reg(8'h04, 3'(size), $urandom | 32'h8, error);
+      check(error, $sformatf("write of size %0d to STATUS not refused", size));
+      expect_error(1'b1, $sformatf("write of size %0d to STATUS", size));
+    end
+  endtask
+
+  // Meet clears and ERRORs
+  task automatic test_error_edges();
+    int        id_first;
+    int        id_next;
+    bit        error;
+
+    $display("%t test: error flag where a clear and an ERROR meet", $realtime);
+    wait_idle(100);
+    idle_percent = 0;
+
+    // Clear, then an unmapped read
+    // Both act at one edge, and the set wins.
+    set_error();
+    issue(1'b1, 1'b1, 8'h04, 3'd2, 32'h8, id_first);
+    issue(1'b1, 1'b0, 8'h44, 3'd0, 32'h0, id_next);
+    trace_flag(id_next);
+    check(flag_trace == "e1E1", $sformatf("unmapped read right after a clear: %s, expected e1E1", flag_trace));
+    expect_error(1'b1, "clear, then at once an unmapped read");
+
+    // Clear, then read STATUS
+    issue(1'b1, 1'b1, 8'h04, 3'd0, 32'hff, id_first);
+    issue(1'b1, 1'b0, 8'h04, 3'd2, 32'h0, id_next);
+    wait_done(id_next);
+    check(!result_data[id_next][3], "STATUS read right after a clear returned error 1");
+
+    // Read STATUS right after an ERROR
+    issue(1'b1, 1'b0, 8'h41, 3'd1, 32'h0, id_first);
+    issue(1'b1, 1'b0, 8'h04, 3'd1, 32'h0, id_next);
+    wait_done(id_next);
+    check(result_error[id_first] && result_data[id_next][3], "STATUS read right after an ERROR returned error 0");
+
+    // Clear right after an ERROR
+    issue(1'b1, 1'b1, 8'h06, 3'd2, 32'h0, id_first);
+    issue(1'b1, 1'b1, 8'h04, 3'd1, 32'h8, id_next);
+    trace_flag(id_next);
+    check(result_error[id_first] && flag_trace == "o1", $sformatf("clear right after an ERROR: %s, expected o1",
+                                                                  flag_trace));
+    expect_error(1'b0, "ERROR, then at once a clear");
+
+    // Clear, then refuse an enable
+    reset_bus(4);
+    set_error();
+    issue(1'b1, 1'b1, 8'h04, 3'd2, 32'h8, id_first);
+    issue(1'b1, 1'b1, 8'h00, 3'd2, 32'h1, id_next);
+    trace_flag(id_next);
+    check(flag_trace == "w0e1E1", $sformatf("refused enable right after a clear: %s, expected w0e1E1", flag_trace));
+    expect_error(1'b1, "clear, then at once a refused enable");
+
+    // Clear, then a judged disable
+    set_error();
+    issue(1'b1, 1'b1, 8'h04, 3'd2, 32'h8, id_first);
+    issue(1'b1, 1'b1, 8'h00, 3'd0, 32'h0, id_next);
+    trace_flag(id_next);
+    check(flag_trace == "w0o0", $sformatf("disable right after a clear: %s, expected w0o0", flag_trace));
+    expect_error(1'b0, "clear, then at once a judged disable");
+  endtask
+
+  // Meet the AHB reset with the flag
+  task automatic test_error_reset();
+    int        id_first;
+    int        id_next;
+    bit        error;
+
+    $display("%t test: error flag and the AHB reset", $realtime);
+    wait_idle(100);
+    load_tables(1'b0);
+    write_reg(8'h00, 3'd2, 32'h1, error);
+    wait_core(CORE_RUN, 400);
+    write_reg(8'h20, 3'd2, $urandom, error);
+    check(error, "table write while running not refused");
+
+    // Read STATUS first after the reset
+    wait_queue_empty();
+    @(negedge hclk);
+    bus_reset = 1'b1;
+    repeat (4) begin
+      @(negedge hclk);
+    end
+    issue(1'b1, 1'b0, 8'h04, 3'd2, 32'h0, id_first);
+    queue[0].allow_waits = 1'b1;
+    idle_percent = 0;
+    start_delay = 0;
+    bus_reset = 1'b0;
+    wait_done(id_first);
+    check(!result_error[id_first] && !result_data[id_first][3],
+          $sformatf("first STATUS read after an AHB reset in mid-traffic: 0x%08x", result_data[id_first]));
+    wait_idle(400);
+
+    // Refuse an enable just before hresetn falls
+    set_error();
+    clear_error();
+    wait_queue_empty();
+    @(negedge hclk);
+    issue(1'b1, 1'b1, 8'h00, 3'd2, 32'h1, id_first);
+    @(negedge hclk);
+    pin_reset = 1'b1;
+    trace_flag(id_first);
+    check(result_error[id_first] && result_reset_edge[id_first] && flag_trace == "w0e1E1",
+          $sformatf("refused enable before the reset: error %0d, at the first reset edge %0d, cycles %s",
+                    result_error[id_first], result_reset_edge[id_first], flag_trace));
+    repeat (3) begin
+      @(negedge hclk);
+    end
+    pin_reset = 1'b0;
+    @(negedge hrst);
+    @(negedge hclk);
+    expect_error(1'b0, "after a refused enable that ended at the first edge of the reset");
+    wait_idle(20);
+  endtask
+
   task automatic summary();
     $display("mlse_regs_tb: %0d transfers, %0d copies, %0d checks", next_id, copies_started, checks);
     $display("%0d passed, %0d failed", checks - errors, errors);
@@ -1170,6 +1466,10 @@ module mlse_regs_tb;
     test_core_reset_acked();
     test_loading();
     test_cut_write();
+    test_error_causes();
+    test_error_writes();
+    test_error_edges();
+    test_error_reset();
     test_random(4000);
 
     wait_queue_empty();

@@ -1,4 +1,4 @@
-# IRURTZUN-MLSE sign-off limits
+# IRURTZUN-MLSE sign-off limits, 1 GHz speed grade
 kind = "block"
 kit = "asap7"
 
@@ -13,13 +13,13 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [timing]
-max_delay_ns = 1.111
+max_delay_ns = 1.0
 
 # Functional clocks
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.0
 uncertainty_ns = [0.008, 0.033]
 
 [[timing.clock]]
@@ -35,21 +35,21 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
 
-# West interface, equalizer side
+# West interface, equalizer side: 65% of the core period outside
 [[timing.port]]
 name = "west_*"
 modes = ["func"]
-input_ns = [0.0, 0.722]
-output_ns = [0.0, 0.722]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 against = "mean"
 
-# East interface, FEC side
+# East interface, FEC side: 45% of the core period outside
 [[timing.port]]
 name = "east_*"
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 against = "mean"
@@ -78,7 +78,7 @@ macro_mw.fakeram7_128x64 = 1.5
 figure = "bench_symbols_per_cycle_per_unit"
 min = 0.75
 
-# Outline fixed at RTL freeze: 206.55 x 137.70 um die, 1.5:1 at 46% starting utilization
+# Outline of the 900 MHz grade: 206.55 x 137.70 um die, 1.5:1
 [[goal]]
 figure = "die_area_um2"
 max = 28442

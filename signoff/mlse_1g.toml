@@ -1,6 +1,7 @@
-# Sign-off configuration of the flat block
+# Sign-off configuration of the flat block, 1 GHz speed grade (release 2.0)
 
-include = "signoff/mlse.limits.toml"
+include = "signoff/mlse_1g.limits.toml"
+name = "mlse_1g"
 design = "design.json"
 patience = 3
 
@@ -31,13 +32,13 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[timing.port]]
 name = "west_*"
 modes = ["shift"]
-input_ns = [0.0, 0.722]
-output_ns = [0.0, 0.722]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "east_*"
 modes = ["shift"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = "ahb_*"
@@ -94,19 +95,20 @@ corner = "SS"
 sources.VDD = [["M9", 40.340, 6.350], ["M9", 88.940, 6.350], ["M9", 142.940, 6.350], ["M9", 191.540, 6.350], ["M9", 40.340, 56.350], ["M9", 88.940, 56.350], ["M9", 142.940, 56.350], ["M9", 191.540, 56.350], ["M9", 40.340, 106.350], ["M9", 88.940, 106.350], ["M9", 142.940, 106.350], ["M9", 191.540, 106.350]]
 sources.VSS = [["M9", 16.040, 31.350], ["M9", 64.640, 31.350], ["M9", 113.240, 31.350], ["M9", 167.240, 31.350], ["M9", 16.040, 81.350], ["M9", 64.640, 81.350], ["M9", 113.240, 81.350], ["M9", 167.240, 81.350], ["M9", 16.040, 131.350], ["M9", 64.640, 131.350], ["M9", 113.240, 131.350], ["M9", 167.240, 131.350]]
 
-# Release 1.2: power and area recovery, with slack kept for the next change
-[[goal]]
-figure = "power_mw"
-max = 52.5
-
-[[goal]]
-figure = "cell_area_um2"
-max = 10170
-
+# Release 2.0: the 1 GHz grade, with slack kept for the next change
+# Power is release 1.2's measured 57.8 pJ a cycle at 1 GHz plus 3% for the speed; area is release 1.2's bound plus 5%.
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.025
+min = 0.010
 
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.010
+
+[[goal]]
+figure = "power_mw"
+max = 59.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10680

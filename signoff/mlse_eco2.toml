@@ -1,142 +1,0 @@
-# Sign-off configuration of release 1.3, the metal-only ECO on the release 1.2 base
-
-include = "signoff/mlse.limits.toml"
-name = "mlse_eco2"
-design = "build/eco2/design.json"
-patience = 3
-
-[files]
-synth = "build/eco2/synth/mlse.v"
-def = "build/eco2/final/mlse.def"
-gds = "build/eco2/final/mlse.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
-
-# Budgets of the functional ports in scan shift, where they only need to hold still
-[[timing.port]]
-name = "west_*"
-modes = ["shift"]
-input_ns = [0.0, 0.722]
-output_ns = [0.0, 0.722]
-
-[[timing.port]]
-name = "east_*"
-modes = ["shift"]
-output_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = "ahb_*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# Scan ports in both modes
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-
-# Inputs that the slave does not need
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]"]
-reason = "HTRANS bit 0 only tells SEQ from NONSEQ and BUSY from IDLE, which a slave that answers every transfer alike does not need"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.table_req"]
-reason = "the enable request enters the core clock through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_control.table_ack"]
-reason = "the core acknowledge enters the AHB clock through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.tables"]
-to = ["u_control.table_value"]
-reason = "the entries change only by an OKAY table write, which is refused while busy; busy is 1 from the request's rise until the synchronized acknowledge has fallen, an AHB reset holds it at 1 and leaves the entries as they are, and the core samples them only in its copy state, which follows from the request synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the core reset is synchronized for assertion and release by its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-modes = ["func"]
-reason = "the AHB reset is synchronized for assertion and release by its own two-flop synchronizer"
-
-# Static drop at the slow corner, where every target holds
-# Feed points of the lane's bump array on the M9 straps: a 50 um grid per rail, VSS offset from VDD by
-# (25, 25) um, each point on the nearest M9 strap of its net (scripts/feed_points prints them from the final DEF)
-[power]
-corner = "SS"
-sources.VDD = [["M9", 40.340, 6.350], ["M9", 88.940, 6.350], ["M9", 142.940, 6.350], ["M9", 191.540, 6.350], ["M9", 40.340, 56.350], ["M9", 88.940, 56.350], ["M9", 142.940, 56.350], ["M9", 191.540, 56.350], ["M9", 40.340, 106.350], ["M9", 88.940, 106.350], ["M9", 142.940, 106.350], ["M9", 191.540, 106.350]]
-sources.VSS = [["M9", 16.040, 31.350], ["M9", 64.640, 31.350], ["M9", 113.240, 31.350], ["M9", 167.240, 31.350], ["M9", 16.040, 81.350], ["M9", 64.640, 81.350], ["M9", 113.240, 81.350], ["M9", 167.240, 81.350], ["M9", 16.040, 131.350], ["M9", 64.640, 131.350], ["M9", 113.240, 131.350], ["M9", 167.240, 131.350]]
-
-# The rebuilt release 1.2 base: cells, places, ports, pins, outline and clock tree stay, and so do M6 to M9
-# Only M1 to M5 and V1 to V5 may change, so the ECO needs no new base masks and no new masks from M6 up.
-[frozen]
-start = "build/mlse/final/mlse.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["spare_c5r0_0"]
-reason = "spare_c5r0_0 is the new STATUS.error flop, which the change puts on the hclk leaf clknet_leaf_7_hclk as a clock sink"
-
-# Release 1.3: metal-only, with every gate of the change on a spare cell
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 80
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.025
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.010
-
-[[goal]]
-figure = "power_mw"
-max = 52.5
-
-[[goal]]
-figure = "cell_area_um2"
-max = 10170
