@@ -1,19 +1,12 @@
-# Tool commands of release 1.3
+# Tool commands of the spare stage (metal-only change on a routed base)
 
 ECO2_STAGE_ENV := PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(ECO2_DIR)
 
-# Synthesis of the patched RTL, with the script and libraries of the base
-# Its netlist is the reference of the equivalence check and gives the new register's name.
-$(ECO2_SYNTH_NETLIST): $(ECO2_STAMP_DIR)/synth.sha $(LIB_FILES)
-	rm -rf $(ECO2_SYNTH_DIR)
-	mkdir -p $(ECO2_SYNTH_DIR) $(ECO2_LOG_DIR)
-	SYNTH_DIR=$(ECO2_SYNTH_DIR) SYNTH_LIBS="$(LIB_FILES)" RTL_FILES="$(ECO2_RTL_FILES)" SDC_FILE=constraints/func.sdc \
-	  gatesyn tools/synth.tcl 2>&1 | tee $(ECO2_LOG_DIR)/synth.log
-
 # Gates of the patch on spare cells of the routed base
 $(ECO2_PATCHED_DB) $(ECO2_PATCHED_DEF) $(ECO2_CHANGED_NETS) &: $(ECO2_STAMP_DIR)/spares.sha
+	test -n "$(ECO2_GATES)" || { echo "eco2: set ECO2_GATES to a gate-level patch"; exit 1; }
 	mkdir -p $(ECO2_LOG_DIR)
-	$(ECO2_STAGE_ENV) IN=$(FINAL_DB) GATES=$(ECO2_GATES) NEW_NETLIST=$(ECO2_SYNTH_NETLIST) REACH=$(ECO2_REACH) \
+	$(ECO2_STAGE_ENV) IN=$(FINAL_DB) GATES=$(ECO2_GATES) NEW_NETLIST=$(ECO2_NETLIST) REACH=$(ECO2_REACH) \
 	  OUT=$(ECO2_PATCHED_DB) DEF_OUT=$(ECO2_PATCHED_DEF) NETS_OUT=$(ECO2_CHANGED_NETS) \
 	  $(ROUTER) flow/eco_spares.tcl 2>&1 | tee $(ECO2_LOG_DIR)/spares.log
 
@@ -42,11 +35,11 @@ $(ECO2_VIEWS_DIR)/stamp: $(ECO2_STAMP_DIR)/views.sha
 # The spare stage must stop on a patch that asks for more flops than the clusters in reach hold
 ECO2_CASE_DIR := build/eco2_cases
 
-eco2-spares-cases: $(FINAL_DB) $(ECO2_SYNTH_NETLIST) tests/cases/eco_spares_too_many_flops.v flow/eco_spares.tcl
+eco2-spares-cases: $(FINAL_DB) $(ECO2_NETLIST) tests/cases/eco_spares_too_many_flops.v flow/eco_spares.tcl
 	rm -rf $(ECO2_CASE_DIR)
 	mkdir -p $(ECO2_CASE_DIR)
 	if PROJECT_ROOT=$(CURDIR) BUILD_DIR=$(ECO2_CASE_DIR) IN=$(FINAL_DB) GATES=tests/cases/eco_spares_too_many_flops.v \
-	  NEW_NETLIST=$(ECO2_SYNTH_NETLIST) REACH=$(ECO2_REACH) OUT=$(ECO2_CASE_DIR)/patched.odb \
+	  NEW_NETLIST=$(ECO2_NETLIST) REACH=$(ECO2_REACH) OUT=$(ECO2_CASE_DIR)/patched.odb \
 	  DEF_OUT=$(ECO2_CASE_DIR)/patched.def NETS_OUT=$(ECO2_CASE_DIR)/changed_nets.txt \
 	  $(ROUTER) flow/eco_spares.tcl > $(ECO2_CASE_DIR)/spares.log 2>&1; then \
 	  echo "eco2-spares-cases: the stage took a patch with too many flops"; exit 1; fi

@@ -43,6 +43,17 @@ $(VIEWS_DIR)/stamp: $(STAMP_DIR)/views.sha
 	$(STAGE_ENV) CORNERS=ff IN=$(FINAL_DB) OUT=$(VIEWS_DIR) $(ROUTER) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_ff.log
 	touch $@
 
+# Reports at global route, before repair there: worst setup paths by kind, clock arrivals by leaf kind and unit
+GRT_DIR := $(BUILD_DIR)/grt
+
+$(GRT_DIR)/paths.tsv: $(CTS_DB) flow/grt_report.tcl flow/corners.tcl flow/reports.tcl scripts/clock_report $(SDC_INPUTS)
+	mkdir -p $(LOG_DIR) $(GRT_DIR)
+	$(STAGE_ENV) IN=$(CTS_DB) OUT_DIR=$(GRT_DIR) $(ROUTER) flow/grt_report.tcl 2>&1 | tee $(LOG_DIR)/grt_report.log
+
+.PHONY: grt-report
+grt-report: $(GRT_DIR)/paths.tsv scripts/grt_summary
+	scripts/grt_summary $(GRT_DIR) | tee $(GRT_DIR)/summary.txt
+
 # Simulation
 # Each run of the design file's bench passes only if the simulator exits 0 and the bench's last line is BENCH PASS.
 SIM_DIR := $(BUILD_DIR)/sim
