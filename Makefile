@@ -64,7 +64,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 # Inputs of each stage
 # A layout stage reads its own script and every shared script of the flow, besides the result of the stage before.
 # The ECO scripts and the picture scripts are no base stage's input: each picture has its own rule.
-FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) image spares_image,flow/$(stage).tcl) flow/eco%.tcl, \
+FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) image spares_image grt_report,flow/$(stage).tcl) flow/eco%.tcl, \
   $(sort $(wildcard flow/*.tcl)))
 SDC_INPUTS := constraints/func.sdc /opt/signoff/sdc.tcl
 INPUTS_synth := design.json $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl $(LIB_SOURCES) $(LIB_PLAIN)
