@@ -20,10 +20,19 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# Build the trees, gated branches balanced against the free ones
-# Unbounded, the builder spends skew on timing and leaves registers of the port paths away from the mean arrival.
+# Build the trees from SLVT buffers, gated branches balanced against the free ones within 20 ps
+# Unbounded, the builder spends skew on timing and leaves registers of the port paths away from the mean arrival. With
+# RVT buffers and a bound of 40 ps, the mean insertion of clk at SS was 349 ps by the router's extraction (run 26) and
+# each unit's block-start flag, on a free leaf, was clocked up to 40 ps after its gated add-compare-select registers.
+# SLVT buffers take about two thirds of RVT's delay. The clock gates stay the RVT ICGx1 that synthesis infers.
+set clock_buffers {}
+foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
+  lappend clock_buffers BUFx${size}_ASAP7_75t_SL
+}
+set clock_cell_strong BUFx12f_ASAP7_75t_SL
+set clock_cell_flag BUFx4_ASAP7_75t_SL
 estimate_parasitics -placement
-clock_tree_synthesis -balance_levels -max_skew 40
+clock_tree_synthesis -balance_levels -max_skew 20 -buf_list $clock_buffers
 
 # Clock each synchronizer's second stage from its first stage's leaf
 # The stages have no cell between them that hold repair could pad, and on leaves apart the second stage was clocked
@@ -122,25 +131,15 @@ proc net_driver {net} {
   return ""
 }
 
-# Clock each SRAM 40 ps ahead of the registers at SS from a buffer of its own
-# The SRAM inputs need 50 ps of hold at every corner, which took 800 to 1,400 hold buffers when the SRAMs were
-# clocked at or after the registers' mean arrival, while their setup slack at SS was 318 ps or more. The SRAM's
-# buffer starts at the SRAM on the input net of the nearest leaf buffer of its clock, as a leaf would, and is tried
-# up to three levels up the tree, each time beside the buffer that drives that level; it stays on the level whose
-# arrival is nearest 40 ps ahead of the mean. Beside the upper buffer it loads the shared net with its input pin
-# alone, and drives the wire to the SRAM itself, whose length can make a higher level later. The SRAM's clock pin
-# takes 25 fF, as much as a leaf's registers, so the buffer is a strong one whatever the leaf's size.
-set sram_lead 40.0
-set sram_levels 3
+# Clock a sink ahead of the registers from a buffer of its own
+# The sink's buffer starts at the sink on the input net of the nearest leaf buffer of its clock, as a leaf would, and
+# is tried up to LEVELS levels up the tree, each time beside the buffer that drives that level; it stays on the level
+# whose arrival at SS is nearest the target. Beside the upper buffer it loads the shared net with its input pin alone,
+# and drives the wire to the sink itself, whose length can make a higher level later.
 set dbu [$block getDbUnitsPerMicron]
-set means {}
-foreach {inst clock_net} $rams {
-  set clock [[lindex [[$block findNet $clock_net] getBTerms] 0] getName]
-  if {![dict exists $means $clock]} {
-    dict set means $clock [mean_arrival $clock]
-  }
-  set target [expr {[dict get $means $clock] - $sram_lead}]
-  set pin [$inst findITerm clk]
+proc clock_ahead {inst pin_name clock target levels cell {near ""}} {
+  global block leaves dbu
+  set pin [$inst findITerm $pin_name]
   lassign [$pin getAvgXY] found x y
   if {!$found} {
     error "cts: no place for the clock pin of [$inst getName]"
@@ -149,6 +148,7 @@ foreach {inst clock_net} $rams {
   dict for {net place} $leaves {
     lassign $place source driver leaf_x leaf_y
     if {$source ne $clock} continue
+    if {$near ne "" && $net ne $near} continue
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $driver
@@ -159,17 +159,20 @@ foreach {inst clock_net} $rams {
     error "cts: no leaf of the $clock tree for [$inst getName]"
   }
   set parent [[$best findITerm A] getNet]
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+  }
   $pin connect $parent
   set name clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins [$inst getName]/clk] \
+  insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/$pin_name] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name $name -net_name $name
   set buffer [net_driver [$pin getNet]]
   set input [$buffer findITerm A]
   estimate_parasitics -placement
-  set arrival [clock_report_arrival $clock ss [get_pins [$inst getName]/clk]]
+  set arrival [clock_report_arrival $clock ss [get_pins [$inst getName]/$pin_name]]
   set tried [list [list 0 [$input getNet] [$buffer getLocation] $arrival]]
-  for {set level 1} {$level <= $sram_levels} {incr level} {
+  for {set level 1} {$level <= $levels} {incr level} {
     set upper [net_driver [$input getNet]]
     if {$upper eq "" || [$upper findITerm A] eq "NULL" || [[$upper findITerm A] getNet] eq "NULL"} break
     set net [[$upper findITerm A] getNet]
@@ -179,7 +182,7 @@ foreach {inst clock_net} $rams {
     $input connect $net
     $buffer setLocation {*}[$tap getLocation]
     estimate_parasitics -placement
-    set arrival [clock_report_arrival $clock ss [get_pins [$inst getName]/clk]]
+    set arrival [clock_report_arrival $clock ss [get_pins [$inst getName]/$pin_name]]
     lappend tried [list $level $net [$buffer getLocation] $arrival]
   }
   set best_try [lindex $tried 0]
@@ -188,25 +191,65 @@ foreach {inst clock_net} $rams {
       set best_try $try
     }
   }
-  lassign $best_try levels net place arrival
+  lassign $best_try chosen net place arrival
   $input disconnect
   $input connect $net
   $buffer setLocation {*}$place
   estimate_parasitics -placement
-  set arrival [clock_report_arrival $clock ss [get_pins [$inst getName]/clk]]
-  puts [format "cts: [$inst getName] on its own buffer %d levels above [$best getName], %.1f ps from the mean at SS" \
-    $levels [expr {$arrival - [dict get $means $clock]}]]
+  return [list $chosen [clock_report_arrival $clock ss [get_pins [$inst getName]/$pin_name]] [$best getName]]
 }
 
-# Repair slew and load, setup with 15 ps in hand, then hold with 20 ps in hand
-# Sign-off's extraction read the worst setup ends 15 ps above the estimate on the repaired global routes, and the
-# worst hold ends 8 ps below the estimate that hold repair aimed at, against goals of 25 ps and 10 ps. Setup repair
-# gives the slack above its margin back for power and area. The SRAM inputs need 50 ps of hold each, and the
-# channels in front of their pin edges hold the buffers for it.
+# Clock each SRAM 40 ps ahead of the registers at SS
+# The SRAM inputs need 50 ps of hold at every corner, which took 800 to 1,400 hold buffers when the SRAMs were
+# clocked at or after the registers' mean arrival, while their setup slack at SS was 90 ps or more at 1 GHz. The
+# SRAM's clock pin takes 25 fF, as much as a leaf's registers, so its buffer is a strong one.
+set sram_lead 40.0
+set means {}
+foreach {inst clock_net} $rams {
+  set clock [[lindex [[$block findNet $clock_net] getBTerms] 0] getName]
+  if {![dict exists $means $clock]} {
+    dict set means $clock [mean_arrival $clock]
+  }
+  set mean [dict get $means $clock]
+  lassign [clock_ahead $inst clk $clock [expr {$mean - $sram_lead}] 3 $clock_cell_strong] levels arrival leaf
+  puts [format "cts: [$inst getName] on its own buffer %d levels above $leaf, %.1f ps from the mean at SS" \
+    $levels [expr {$arrival - $mean}]]
+}
+
+# Clock each unit's block-start flag ahead of its add-compare-select registers at SS
+# The flag feeds every add-compare-select register of its unit, whose logic after it is as long as the loop's, from
+# a free leaf, while those registers sit behind the unit's clock gate. Launched at their mean arrival less a lead, its
+# paths have the loop's slack and more. Its own input comes from the stage before it (s1_first) through no logic, so
+# clocking it early costs no setup, and hold repair pads its short paths at FF.
+set flag_lead 20.0
+foreach inst [$block getInsts] {
+  if {![regexp {^(g_unit\\?\[\d+\\?\]\.u_unit\.)s2_first} [$inst getName] -> unit]} continue
+  set sum 0
+  set count 0
+  foreach pin [get_pins -quiet "${unit}u_acs.*/CLK"] {
+    set time [clock_report_arrival clk ss $pin]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no add-compare-select register of $unit has a clock arrival"
+  }
+  set mean [expr {$sum / $count}]
+  set leaf [[$inst findITerm CLK] getNet]
+  lassign [clock_ahead $inst CLK clk [expr {$mean - $flag_lead}] 3 $clock_cell_flag [$leaf getName]] levels arrival
+  puts [format "cts: [$inst getName] on its own buffer %d levels above its leaf, %.1f ps from its unit's\
+add-compare-select registers at SS" $levels [expr {$arrival - $mean}]]
+}
+
+# Repair slew and load, and setup with 15 ps in hand
+# Setup repair gives the slack above its margin back for power and area. Hold is repaired once the wires are known,
+# on the global routes of the routing stage: on placement's estimate the hold repair of run 29 added 1,108 buffers
+# with a margin of 5 ps, and the routing stage 1,202 more, against 1,873 for the routing stage alone (run 33).
 set_opt_config -spend_slack 1
 repair_design
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 20
 
 # Legalize and connect the new cells
 detailed_placement

@@ -79,3 +79,18 @@ proc count_markers {file} {
   close $input
   return $count
 }
+
+# Write the slack of every endpoint within a limit of failing, setup at SS and hold at FF, one path an endpoint
+# scripts/margin_compare pairs two such files endpoint by endpoint.
+proc write_endpoint_slack {file {limit 60}} {
+  set output [open $file w]
+  puts $output "check\tendpoint\tslack_ps"
+  foreach {check corner delay} {setup ss max hold ff min} {
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $limit -sort_by_slack] {
+      puts $output [format "%s\t%s\t%.2f" $check [get_full_name [get_property $path endpoint]] \
+        [get_property $path slack]]
+    }
+  }
+  close $output
+}

@@ -18,16 +18,20 @@ global_route -congestion_report_file $build/reports/route_congestion.rpt -verbos
 estimate_parasitics -global_routing
 report_stage_timing $build/reports/route_global_timing.rpt
 global_route -start_incremental
+# Hold is repaired here alone, with 12 ps in hand: the goal of 10 ps at FF, plus the 2.1 ps that the extraction of
+# the routed wires took from the 1% worst of the endpoints within 30 ps, endpoint by endpoint, in run 27
+# (flow/endpoint_slack.tcl, scripts/margin_compare); the few endpoints that fall further are mended after routing.
 set_opt_config -spend_slack 1
 repair_design
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement
 global_connect
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage_timing $build/reports/route_global_repaired_timing.rpt
+write_endpoint_slack $build/reports/route_global_endpoints.tsv
 
 # Route in detail
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
@@ -43,4 +47,5 @@ close $output
 report_stage_area $build/reports/route_area.rpt
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_stage_timing $build/reports/route_timing.rpt
+write_endpoint_slack $build/reports/route_endpoints.tsv
 clock_report $build/reports/route_clock.rpt
