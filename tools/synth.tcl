@@ -30,9 +30,11 @@ if {[info exists env(REGISTER_AUDIT)]} {
 set_design_rules -same_polarity
 
 # Gate the clocks of registers that share an enable
-# The gates replace the hold multiplexers of some 5,500 register bits. The floorplan connects their test enables
-# to scan_en.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+# The gates replace the hold multiplexers of some 3,400 register bits. The floorplan connects their test enables
+# to scan_en. The units' local tables get no gate of their own: the RTL's table gate already stops their clock in
+# operation, so a second gate saved only area, and behind two RVT gates against one their leaves came 5 to 10 ps
+# early at FF against the branch metric registers that read them, which cost some 800 hold buffers at 1 GHz.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -except {g_unit*.u_unit.u_tables.*}
 
 # Read the design and its constraints
 puts "synth: reading [llength $env(RTL_FILES)] RTL files"
