@@ -18,8 +18,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # Straps
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+# M6 and M7 run at 5.4 um, half the pitch of the 900 MHz grade. At 1 GHz the baseline (run 26) dropped 2.87% on VSS
+# and 2.81% on VDD at SS, the worst nodes at the SRAMs (18 mV against 12 mV for the worst cell), whose 16.7 x 21.6 um
+# outline the straps at 10.8 um crossed with only one or two stacks of each net. At 5.4 um the same currents dropped
+# a quarter less (run 37), at 20% of M7's tracks and 11% of M6's.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 # M8 and M9 run at half the pitch of the straps below them, since they carry the current from the bumps across the
 # block. Their width is near the layers' 2 um limit, and the spacing of 1.1 um clears the 1 um rule of wide metal.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0 -extend_to_boundary
