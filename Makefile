@@ -93,7 +93,7 @@ $(STAMP_DIR)/finish.sha: $(ROUTE_DB)
 $(STAMP_DIR)/views.sha: $(FINAL_DB)
 
 .PHONY: all synth floorplan pdn place cts route finish views picture signoff sim lint equiv early check check-cases model-cases xcheck xcheck-netlist xcheck-placed scan scan-cases registers \
-  views-check views-cases unit eco eco-base eco-signoff eco-checks eco2 eco2-signoff eco2-checks eco2-spares-cases \
+  views-check views-cases grade-targets grade-cases unit eco eco-base eco-signoff eco-checks eco2 eco2-signoff eco2-checks eco2-spares-cases \
   function bench-checks mutants ci ci-steps ci-lanes tools-check FORCE
 FORCE:
 
@@ -136,8 +136,18 @@ signoff: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) xcheck xcheck-netlist model-cases registers
 	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF)
 	scripts/slvt_share $(FINAL_DEF)
+	$(MAKE) grade-targets grade-cases final-report
 	$(MAKE) eco2-spares-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+# Targets of the 1 GHz grade that sign-off does not judge, and the same check on bad copies, each of which must fail
+FINAL_CLOCK_REPORT := $(BUILD_DIR)/reports/finish_clock.rpt
+
+grade-targets: $(FINAL_DB) $(FINAL_DEF)
+	scripts/grade_targets --clock $(FINAL_CLOCK_REPORT) --def $(FINAL_DEF)
+
+grade-cases: $(FINAL_DB) $(FINAL_DEF)
+	python3 tests/cases/grade_targets_bad_inputs.py --clock $(FINAL_CLOCK_REPORT) --def $(FINAL_DEF)
 
 # Functional ECO on a routed base
 # ECO_BASE is a folder that holds a routed base: final/mlse.odb, final/mlse.def and the netlist synth/mlse.v that it

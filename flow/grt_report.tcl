@@ -1,7 +1,8 @@
-# Baseline reports at global route: worst setup paths, register clock arrivals by leaf kind, and the tree's cells
+# Reports at global route: worst setup paths, register clock arrivals by leaf kind, and the tree's cells
 #
 # Reads the clock tree stage's database, routes it globally as the routing stage does, and estimates parasitics from
-# the global routes, before any repair on them. scripts/grt_summary groups what this writes.
+# the global routes, before any repair on them; or, with PARASITICS=extracted, a routed database with its wires
+# extracted. scripts/grt_summary groups what this writes.
 
 set stage grt_report
 source $::env(PROJECT_ROOT)/flow/corners.tcl
@@ -11,8 +12,13 @@ set ::clock_tree_built 1
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 
-global_route -congestion_report_file $build/reports/grt_congestion.rpt -verbose
-estimate_parasitics -global_routing
+# PARASITICS=extracted reads a routed database with the kit's extraction rules in place of the global routes
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extracted"} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  global_route -congestion_report_file $build/reports/grt_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+}
 set out $::env(OUT_DIR)
 file mkdir $out
 
