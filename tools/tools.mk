@@ -50,9 +50,21 @@ $(GRT_DIR)/paths.tsv: $(CTS_DB) flow/grt_report.tcl flow/corners.tcl flow/report
 	mkdir -p $(LOG_DIR) $(GRT_DIR)
 	$(STAGE_ENV) IN=$(CTS_DB) OUT_DIR=$(GRT_DIR) $(ROUTER) flow/grt_report.tcl 2>&1 | tee $(LOG_DIR)/grt_report.log
 
-.PHONY: grt-report
+.PHONY: grt-report final-report
 grt-report: $(GRT_DIR)/paths.tsv scripts/grt_summary
 	scripts/grt_summary $(GRT_DIR) | tee $(GRT_DIR)/summary.txt
+
+# The same reports on the final layout, its wires extracted
+FINAL_REPORT_DIR := $(BUILD_DIR)/final_report
+
+$(FINAL_REPORT_DIR)/paths.tsv: $(FINAL_DB) flow/grt_report.tcl flow/corners.tcl flow/reports.tcl scripts/clock_report \
+  $(SDC_INPUTS)
+	mkdir -p $(LOG_DIR) $(FINAL_REPORT_DIR)
+	$(STAGE_ENV) IN=$(FINAL_DB) PARASITICS=extracted OUT_DIR=$(FINAL_REPORT_DIR) $(ROUTER) flow/grt_report.tcl 2>&1 \
+	  | tee $(LOG_DIR)/final_report.log
+
+final-report: $(FINAL_REPORT_DIR)/paths.tsv scripts/grt_summary
+	scripts/grt_summary $(FINAL_REPORT_DIR) | tee $(FINAL_REPORT_DIR)/summary.txt
 
 # Simulation
 # Each run of the design file's bench passes only if the simulator exits 0 and the bench's last line is BENCH PASS.
