@@ -27,6 +27,12 @@ was in the text, and the patched RTL behaves as the fix states. The covering
 tests are in the patched top-level bench (``+test=registers`` runs
 ``test_error_flag``, and ``+test=ahb_reset`` the reset cases) and the patched
 register unit bench.
+Rows R46 to R55 come from a review of the release 2.0 plan (the Speed grade
+section of the specification, with its clocking, timing budget and power grid
+sections) against the requirements alone, after the baseline (run 26) and
+before the closure runs. Runs 27 to 36 are the builds that tried the fixes
+(``runs/014_speed_grade.rst``), and the release run gives the figures that
+cover each row.
 
 .. list-table::
    :header-rows: 1
@@ -524,3 +530,132 @@ register unit bench.
        section now says it too.
      - The port table (``ahb_haddr`` is 8 bits wide); no test, since the
        block has no upper address bits.
+   * - R46
+     - Block-start flag: in run 26 the 100 worst endpoints ran from
+       ``s2_first`` on a free leaf, clocked up to 40 ps after the gated
+       add-compare-select registers of its unit. A skew bound limits the size
+       of that lateness, not its sign, so a bound of 20 ps still leaves the
+       flag up to 20 ps late, and -17 + 20 + 3 ps is short of the 10 ps goal.
+     - serious
+     - The flag's lateness is removed by construction: after the tree, the
+       clock stage clocks each unit's flag from a buffer of its own, tried up
+       to three levels above its leaf, at the level nearest 20 ps ahead of the
+       mean arrival of its unit's add-compare-select registers at SS. Its
+       input comes from the stage before it through no logic, so the lead
+       costs no setup, and hold repair pads its short paths.
+     - The clock stage's log gives each flag's lead (12 to 26 ps at SS in run
+       36); ``make grt-report`` groups the 100 worst endpoints by kind, and
+       sign-off's slack check gives the setup at SS.
+   * - R47
+     - The loop budget's run 26 column (one path of ``g_unit[2]``) summed to
+       +16 ps, while the table of the baseline gave the loop at +5.5 ps (the
+       worst loop path, of ``g_unit[4]``); the budget's clock term of 10 ps was
+       not backed by any measure, and the table did not say how OCV is
+       applied.
+     - serious
+     - The budget now names its path and sums to its slack; the baseline's
+       worst loop path is given beside it. OCV is 5% on cell and net delays,
+       early 0.95 and late 1.05 on data and clock, with the pessimism of the
+       shared part of the tree removed. The clock term is the difference of
+       capture and launch arrival after that removal; it falls with a shorter
+       SLVT tree and with the registers of a unit on one target.
+     - The release run's loop path at SS (its full report in the run record)
+       against the budget, and sign-off's setup slack of at least +10 ps.
+   * - R48
+     - IR drop: the projection used 57.8 mW, not the goal of 59.5 mW. Scaled
+       from release 1.2 (2.66% at 51.98 mW, SRAMs included), 59.5 mW gives
+       3.05% on VSS, over the limit of 3%; the straps to add were not sized and
+       the aim of "about 2.7%" could not be checked.
+     - serious
+     - The drop is measured, not scaled: sign-off's ir check on the baseline
+       and on each candidate, both rails, at SS with the 12 feed points a rail
+       and the SRAMs at Liberty power plus 1.5 mW. The aim is at most 2.8% on
+       each rail at the measured power; the grid is changed only where that
+       measure shows it short, with the change and its cost on the signal
+       layers recorded.
+     - Sign-off's ir check on the baseline (run 26) and on the release run,
+       both rails.
+   * - R49
+     - Hold margin: a margin equal to the estimate-to-routed difference alone
+       would leave endpoints at 0 ps against a goal of 10 ps, and a margin kept
+       per endpoint has no figure for the endpoints of a new netlist.
+     - serious
+     - One margin for all endpoints: the goal of 10 ps plus the loss that the
+       routed extraction takes from the 1% worst endpoints within 30 ps of the
+       margin, endpoint by endpoint (2.1 ps in run 27), rounded to 12 ps. Hold
+       is repaired once, at FF on the global routes of the routing stage, in
+       the functional constraints with ``scan_en`` free, so scan hops are
+       repaired too. Every routing stage writes both endpoint files, so the
+       comparison is made again on each build. Any hold buffer that an ECO adds
+       counts in the totals.
+     - Sign-off's hold at every corner (goal +10 ps at FF),
+       ``scripts/margin_compare`` on the release run's endpoint files, and the
+       hold buffer count by kind (``scripts/power_breakdown``).
+   * - R50
+     - Port budgets: the table gave outside delays for setup only. With 0 ps
+       outside for hold and the port flops up to 30 ps from the mean, the
+       west inputs need hold buffers that the plan did not count, and the
+       insertion that the lane balances to was given at SS only.
+     - minor
+     - The constraints give every port 0 ps outside for hold, as in the 900
+       MHz grade, and the timing budget now says so. The hold buffers on the
+       west inputs are counted among the functional ones. The integration
+       notes give the mean insertion at SS and FF, and the Liberty views are
+       written one corner a session.
+     - Sign-off's port checks at every corner, the clock report of the final
+       layout at SS and FF (``build/mlse/reports/finish_clock.rpt``), and the
+       views check.
+   * - R51
+     - SRAM clocks: cutting the SRAMs' lead to about 50 ps at SS would lower
+       their lead at FF to about 20 ps and add hold buffers on every SRAM
+       input, which already took 1,081 in run 26; no window at FF was given.
+     - serious
+     - The SRAM clocks keep a lead chosen at SS (nearest 40 ps ahead, from the
+       levels near the SRAM), which gave 45 to 84 ps at SS and 22 to 41 ps at
+       FF in run 36, within the SRAM inputs' setup slack. The hold buffers on
+       SRAM inputs are counted apart and must stay under run 26's 1,081.
+     - The clock report's SRAM rows at SS and FF, sign-off's setup at SS and
+       hold at FF on the SRAM pins, and the SRAM-input hold buffer count.
+   * - R52
+     - ``west_in_ready`` is the input stage's ready register ANDed with the
+       synchronized core reset, not a flop straight to the port as the timing
+       budget said; run 26's worst west output (+30.6 ps) runs from the reset
+       synchronizer through that gate.
+     - minor
+     - The timing budget now says so. The gate holds ``west_in_ready`` low
+       from the first edge of the core reset, as the specification's Resets
+       section requires, so it stays; its path is timed as any west output,
+       and the synchronizer's second stage is a port register within 30 ps of
+       the mean arrival.
+     - Sign-off's slack and port checks on the west outputs (the release run
+       record names the worst).
+   * - R53
+     - Power: the estimate started from release 1.2 at 900 MHz and not from the
+       baseline at 1 GHz, and nothing bounded the SLVT cells that repair may
+       add against the share of 25%.
+     - serious
+     - The baseline's power is measured by sign-off's power check on run 26.
+       ``scripts/slvt_share`` counts the SLVT cells of every placed and final
+       layout against all cells but taps, fill and SRAMs, and fails over 25%;
+       the release run records the share and the power by group.
+     - Sign-off's power check on run 26 and on the release run, and the SLVT
+       share of the release run.
+   * - R54
+     - The clock aims named no statistic or corner: insertion of at most
+       300 ps could be the mean or the latest register, and "gated and free
+       within 20 ps" named no corner, while the RVT clock gates and SLVT
+       buffers scale differently from SS to FF.
+     - minor
+     - The aim is the mean register insertion of ``clk`` at SS by the
+       router's extraction, as release 1.2's 344.2 ps was measured; the latest
+       register is given beside it. The arrivals of gated and free leaves are
+       reported by unit at SS and FF (``scripts/grt_summary``), and the
+       difference across corners is what the tables' single gate removes.
+     - The release run's clock report and global-route summary.
+   * - R55
+     - The stage budget's arithmetic: 1000 - 190 - 50 = 760 ps and 1000 -
+       150 - 20 = 830 ps, so the range is 760 to 830 ps, and at 900 MHz 871 to
+       941 ps, not about 860 ps.
+     - minor
+     - The timing budget gives the corrected ranges.
+     - The text.

@@ -6,8 +6,9 @@ equalizer of one 53.125 GBd PAM4 lane. It takes six equalized samples per core
 cycle from the west, decides them with a bank of four-state trellis decoders
 with per-survivor decision feedback, and returns six 2-bit symbols per cycle to
 the west (for the equalizer's adaptation) and to the east (for the FEC). The
-block is hardened as one flat ASAP7 macro with a 900 MHz core clock, a 250 MHz
-AHB-Lite register clock and seven 128x64 single-port SRAMs.
+block is hardened as one flat ASAP7 macro with a 1 GHz core clock (release
+2.0; releases 1.0 to 1.3 are the 900 MHz grade), a 250 MHz AHB-Lite register
+clock and seven 128x64 single-port SRAMs.
 
 This document is the specification that the RTL, the reference model and the
 testbench are written against. The RTL is frozen at NUM_UNITS = 6 with the
@@ -523,7 +524,8 @@ Clocks
      - period
      - domain
    * - ``clk``
-     - 1.111 ns (900 MHz)
+     - 1.000 ns (1 GHz) from release 2.0; 1.111 ns (900 MHz) in releases 1.0
+       to 1.3
      - everything but the register block
    * - ``hclk``
      - 4.0 ns (250 MHz), asynchronous to ``clk``
@@ -640,7 +642,11 @@ reset reaches every gated bit, and the equivalence proof covers each gate.
 Synthesis ties the test enable of its gates low, and the floorplan stage
 connects it to ``scan_en``, so every gated register shifts. A gate that
 synthesis adds behind an RTL gate (the table entries) only saves area, since
-its clock is already stopped in operation.
+its clock is already stopped in operation. From release 2.0 the units' local
+tables get none (some 460 gates over 3,400 bits remain): behind two RVT gates
+against the one of the branch metric registers that read them, their leaves
+came 5 to 10 ps early at FF, where the tree, balanced at SS, does not track
+the gates, and their paths took some 800 hold buffers (Speed grade).
 
 Timing budget
 -------------
@@ -659,12 +665,13 @@ the integrator balances the lane's clock to that mean.
      - inside the block
      - structure
    * - ``west_in_*``, ``west_dec_*``
-     - 722 ps
-     - 356 ps after uncertainty
-     - straight into or out of flops at the west edge
+     - 650 ps (722 ps at 900 MHz)
+     - 317 ps after uncertainty
+     - straight into or out of flops at the west edge, but ``west_in_ready``
+       (below)
    * - ``east_dec_*``
-     - 500 ps
-     - 578 ps
+     - 450 ps (500 ps at 900 MHz)
+     - 517 ps
      - straight out of flops at the east edge
    * - ``ahb_*``
      - 2.0 ns (of 4.0 ns)
@@ -676,9 +683,19 @@ through a pipeline register in the middle of the block, and the east port
 flops have a matching extra stage, so both ports send a beat in the same
 cycle. Port flops are clocked within 30 ps of the mean arrival.
 
+Every port has 0 ps outside for hold, counted from the same mean arrival, so
+the west inputs take hold buffers at the port flops.
+
+``west_in_ready`` is the input stage's ready register ANDed with the
+synchronized core reset, which holds it low from the first edge of the core
+reset (see Resets); its path runs from the reset synchronizer's second stage,
+a port register, through that gate, and is timed as any west output.
+
 Flop overhead with RVT scan flops (clock-to-output plus setup) and the
-uncertainty take about 190 ps, and the derates about 50 ps, which leaves about
-860 ps of logic and wire in each stage.
+uncertainty take about 150 to 190 ps, and the derates 20 to 50 ps, which leaves
+760 to 830 ps of logic and wire in each stage at 1 GHz (871 to 941 ps at 900
+MHz). The Speed grade section gives the budget of the add-compare-select
+loop.
 
 Floorplan
 ---------
@@ -1012,6 +1029,179 @@ by 25 um in both directions, 12 points per rail. Each SRAM is counted at its
 Liberty power plus the 1.5 mW that the limits add, and the drop is judged at the
 SS corner (0.63 V), where every target holds. The limit is 3% of the supply on each rail; the block is the only level
 of the hierarchy, so the whole limit is its own.
+
+Speed grade
+-----------
+
+Release 2.0 is a 1 GHz grade of the same block, for lanes whose DSP runs the
+detector at 1 GHz. It has the function of release 1.3, the outline, pins and
+supply feed points of release 1.1, and spare cells, and it is built from RTL by
+the full flow. The core clock is 1.000 ns with 33 ps of setup and 8 ps of hold
+uncertainty, 5% OCV, setup at SS 0.63 V 100 C and hold also at FF. The west
+ports get 650 ps outside (65% of the period), the east port 450 ps (45%); the
+AHB clock, scan shift, IR limit, layers, SLVT limit, throughput and die are as
+in the 900 MHz grade. The recursion of each unit stays one cycle.
+
+Baseline
+~~~~~~~~
+
+Run 26 built the folded RTL with the release 1.3 flow at 1.000 ns. After the
+tree, on the global routes before repair there (``make grt-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 26
+   * - worst setup at SS
+     - -17.0 ps; all 100 worst endpoints are paths from the block-start flag
+       (``s2_first``, on a free leaf) into the add-compare-select registers of
+       the same unit (-17.0 to -3.9 ps)
+   * - add-compare-select loop, branch metric into it, into the branch metric
+     - +5.5 ps, +26.9 ps, +21.1 ps
+   * - west inputs, west outputs, east outputs
+     - +61.6 ps, +30.6 ps (from the core reset synchronizer through
+       ``west_in_ready``), +133.7 ps
+   * - SRAM inputs, SRAM outputs
+     - +90.6 ps, +401.8 ps
+   * - ``clk`` insertion at SS
+     - mean 365.8 ps (349.0 ps by the router's extraction after routing),
+       registers 348.2 to 395.6 ps; free leaves mean 369.4 ps, gated leaves
+       365.4 ps; every tree cell RVT
+   * - SRAM clocks at SS against the mean
+     - -108.6 to +21.7 ps (at FF -45.8 to +18.0 ps)
+   * - hold buffers after routing
+     - 2,057 on functional paths, 1,081 on SRAM inputs, 799 on scan hops
+   * - SLVT share
+     - 18.57% (12,504 of 67,330 cells)
+   * - setup and hold after routing (router's extraction)
+     - -6.4 ps at SS, +17.5 ps at FF
+
+The launching flag sits on a free leaf clocked 40 to 60 ps after the gated
+leaves of its unit's add-compare-select registers, within the tree's skew bound
+of 40 ps, and the 5% derate on 365 ps of insertion costs about 18 ps on every
+path whose launch and capture part near the root.
+
+Budget of the add-compare-select loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loop runs from a decision register through the branch select, the add and
+four-way compare and the select of the metric, back to the decision and metric
+registers of the same unit. OCV is 5% on cell and net delays, early 0.95 and
+late 1.05, on data and clock alike; the pessimism of the part of the tree that
+launch and capture share is removed. The clock term is the launch's late
+arrival less the capture's early arrival and that removal. The first column is
+the baseline path that the plan was written from (run 26, ``g_unit[2]``,
+decision 0 to metric 14, at SS on the global routes, +15.9 ps; the worst loop
+path of run 26 was ``g_unit[4]``, decision 2 to metric 9, at +5.5 ps); the
+second is the worst loop path of the layout of run 37 (``g_unit[4]``, decision
+0 to metric 30, at SS with the routed wires extracted), which the synthesis
+of run 35 and the tree of run 27 built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - run 26, global routes (ps)
+     - run 37, extracted (ps)
+   * - clock to output (SDFHx1, RVT)
+     - 85.1
+     - 92.0
+   * - branch select: the predecessor's decision picks one of four
+       candidates (fanout 16)
+     - 172.0
+     - 114.1
+   * - add and compare of the metric gap with the two branch metrics, and
+       the lowest of four from the six compares
+     - 405.2
+     - 402.3
+   * - sum and select of the new metric
+     - 229.2
+     - 289.3
+   * - setup (SDFHx1)
+     - 32.1
+     - 29.6
+   * - uncertainty
+     - 33.0
+     - 33.0
+   * - clock term: launch 396.4 and 258.4 ps late, capture 336.5 and 221.8 ps
+       early, pessimism removed 32.4 and 25.3 ps
+     - 27.5
+     - 11.3
+   * - slack
+     - +15.9
+     - +28.3
+
+The loop keeps its logic and closes by the clock: the SLVT tree is about 110
+ps shorter, so the 5% derate takes less, and the launch and capture registers
+of a unit sit behind the same clock gate on leaves built to one target. The
+branch select is faster by the share of the logic that repair now takes to
+SLVT first, and the metric's sum and select slower, a trade that synthesis and
+repair make between the two halves of the same cycle.
+
+Plan and fixes
+~~~~~~~~~~~~~~
+
+Each measure acts on a cause that run 26 showed; rows R46 to R55 of
+:doc:`design_review` are the faults that a review of the first plan found,
+and the fixes are folded in below.
+
+* The clock tree is built from SLVT buffers, whose delay is about two thirds
+  of RVT's, with a skew bound of 20 ps in place of 40 ps. The clock gates stay
+  RVT ICGx1, the cell that synthesis infers and the simulation model covers.
+  Aim: the mean register insertion of ``clk`` at SS, by the router's
+  extraction, at most 300 ps (release 1.2: 344.2 ps); the latest register and
+  the arrivals of gated and free leaves by unit at SS and FF are reported
+  beside it (``make final-report``). LVT buffers (run 31) gave a mean of
+  300.5 ps and RVT buffers with the same bound (run 32) 341.9 ps.
+* Each unit's block-start flag is clocked from a buffer of its own, tried up
+  to three levels above its leaf, at the level nearest 20 ps ahead of the mean
+  arrival of its unit's add-compare-select registers at SS. Its input comes
+  from the stage before it through no logic, so the lead costs no setup, and
+  hold repair pads its short paths. A lead set by construction holds whatever
+  skew the tree leaves (R46).
+* The units' local tables get no clock gate from synthesis. Behind two RVT
+  gates against the one of the branch metric registers that read them, their
+  leaves were balanced at SS but came 5 to 10 ps early at FF, and the paths
+  into the branch metric registers, which read the tables, took 765 of 1,089
+  functional hold buffers (run 34). The RTL's table gate stops their clock in
+  operation, so the second gate saved only area; without it synthesis gives
+  them hold multiplexers, about 270 um2 more.
+* Hold is repaired once, at FF on the global routes of the routing stage, in
+  the functional constraints with ``scan_en`` free, with a margin of 12 ps:
+  the goal of 10 ps plus the 2.1 ps that the routed extraction took from the
+  1% worst endpoints within 30 ps, endpoint by endpoint (run 27, R49). Every
+  routing stage writes the endpoint slack on the global routes and on the
+  extracted wires (``route_global_endpoints.tsv``, ``route_endpoints.tsv``),
+  and ``scripts/margin_compare`` pairs them. Hold repair on placement's
+  estimate (runs 29 and 33) had added buffers that the global routes did not
+  need. Aim: at most 1,000 hold buffers on functional paths, the hold buffers
+  of the west inputs included, scan hops and SRAM inputs counted apart
+  (``scripts/grade_targets``).
+* Setup repair keeps 15 ps in hand on the global routes; the routed
+  extraction read setup a mean 4.6 ps better, endpoint by endpoint, and at
+  worst 2.6 ps worse (run 27).
+* SLVT goes to the loop first: repair may take SLVT cells, and the tree's
+  SLVT buffers (about 1,300) count into the share, which
+  ``scripts/slvt_share`` checks against 25% of all cells but taps, fill and
+  SRAMs.
+* Each SRAM's clock stays on its own buffer, at the tree level near it whose
+  arrival at SS is nearest 40 ps ahead of the mean register arrival. Levels are
+  coarse, so the SRAMs come out 45 to 85 ps ahead at SS and 22 to 41 ps at FF
+  (run 37), within the inputs' setup slack, and their inputs take few hold
+  buffers; the count is kept apart and must stay under run 26's 1,081 (R51).
+* Power: run 26 read 58.21 mW on the workload at SS (SRAMs 30.33 mW with their
+  added 1.5 mW each, leakage 1.65 mW), against the goal of 59.5 mW.
+* IR drop: run 26 read 2.87% on VSS and 2.81% on VDD at SS, the worst nodes at
+  the SRAMs (18 mV against 12 mV at the worst cell). The M6 and M7 straps go
+  from 10.8 to 5.4 um, which the SRAMs' 16.7 x 21.6 um outline crossed with
+  one or two via stacks of each net; on the same currents the drop fell by a
+  quarter (run 37). Aim: at most 2.8% on each rail at the measured power
+  (R48). M8, M9 and the feed points stay as they are.
+* The outline, the pins, the SRAM places and the grid's feed points stay as in
+  release 1.1; no macro moved.
+
+The results are in ``runs/014_speed_grade.rst``.
 
 Latency
 -------
