@@ -15,10 +15,92 @@ that run 7 did not measure say where they come from. The kit's SRAM has a
 timing view for the typical corner only and an empty layout. Every figure that
 rests on them is marked as an estimate.
 
+Release 2.0, the 1 GHz grade
+----------------------------
+
+Release 2.0 is a second speed grade of the block, for lanes whose DSP runs the
+detector at 1 GHz. It has the function and the register map of release 1.3
+(``STATUS.error`` included), and it is a drop-in replacement in the lane: the
+outline (206.55 x 137.70 um), every pin with its layer, place, shape and order
+along its edge, and the M8 and M9 supply straps under the same feed points of
+the bump array are those of release 1.1 (the views check compares the LEF
+with ``doc/pins_1.1.tsv``). Inside the block the M6 and M7 straps run at 5.4
+um in place of 10.8 um, which the lane does not see. The 900 MHz grade stays as
+released (release 1.3); figures of run 38, the release run, unless a line says
+otherwise. Take the hand-off views from ``build/mlse/views`` (see
+:doc:`release`).
+
+What the lane changes for the grade:
+
+* The core clock ``clk`` runs at 1.000 ns, with 33 ps of setup and 8 ps of
+  hold uncertainty. ``hclk`` stays at 4.0 ns.
+* The west ports get 650 ps outside (65% of the period; 722 ps at 900 MHz) and
+  the east outputs 450 ps (45%; 500 ps at 900 MHz), counted from the mean
+  register arrival as before, with 0 ps outside for hold. The AHB ports keep
+  2.0 ns.
+* Take the Liberty views of the grade (``mlse_ss.lib`` and ``mlse_ff.lib``,
+  written one corner a session at 1.000 ns); those of release 1.3 describe
+  the 900 MHz block.
+* Balance the lane's clock to the new insertion below. The tree is built from
+  SLVT buffers, so it is about 100 ps shorter than release 1.2's at SS.
+* The scan chains keep their ports and clocks: seven ``clk`` chains of 1,581
+  or 1,582 flops (chains 0, 2 and 4 inverted) and the ``hclk`` chain of 453
+  flops, inverted at ``scan_out[7]``. The order of the flops differs from
+  release 1.3, so test patterns must be generated again from the netlist.
+* Power rises with the clock: one copy takes 59.02 mW on the workload at SS
+  (1.0 ns), against 51.98 mW for release 1.2 at 900 MHz, and a lane of 14
+  copies 826.2 mW against 727.7 mW. The seven SRAMs' estimate is 30.32 mW of
+  it. The static drop inside the block is 2.12% on VSS and 1.92% on VDD at SS
+  with the lane's feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean register arrival, release 2.0 (router's extraction)
+     - sign-off's mean
+     - Liberty least insertion (smallest input slew)
+     - Liberty greatest insertion (smallest input slew)
+     - release 1.2 and 1.3 mean
+   * - ``clk``
+     - SS
+     - 242.7 ps
+     - 242.5 ps
+     - 147.5 ps
+     - 269.0 ps
+     - 344.2 ps
+   * - ``clk``
+     - FF
+     - 148.0 ps
+     - 148.3 ps
+     - 101.3 ps
+     - 167.6 ps
+     - 182.7 ps
+   * - ``hclk``
+     - SS
+     - 163.4 ps
+     - 162.1 ps
+     - 125.9 ps
+     - 140.6 ps
+     - 219.5 ps
+   * - ``hclk``
+     - FF
+     - 92.9 ps
+     - 92.3 ps
+     - 73.7 ps
+     - 89.7 ps
+     - 114.4 ps
+
+The least insertion of ``clk`` comes from the sinks that stand ahead of the
+registers by design: the SRAM clocks, 45 to 85 ps ahead of the mean at SS, and
+the six block-start flags, 12 to 26 ps ahead. The registers on port paths stand within 17.8 ps of the
+mean in sign-off's clocks check (``clk`` at SS, the worst corner).
+
 Release 1.3
 -----------
 
-Release 1.3 is release 1.2 with one register bit more, ``STATUS.error``,
+Release 1.3 (the 900 MHz grade) is release 1.2 with one register bit more, ``STATUS.error``,
 made in the metal layers alone on spare cells of the 1.2 base. Cells, their
 places, the outline, every pin, the power grid and the clock tree are those of
 release 1.2, and so are M6 to M9 with their vias, so the lane floorplan and

@@ -1017,8 +1017,9 @@ Power grid
 ----------
 
 The block uses VDD and VSS. The grid has M1 and M2 rails in every row, M5
-straps at 5.4 um stacked down to M2, M6 and M7 straps at 10.8 um, and an M8 and
-M9 mesh at 5.4 um with 1.6 um straps. Each SRAM has a macro grid of its own:
+straps at 5.4 um stacked down to M2, M6 and M7 straps at 5.4 um (10.8 um in
+the 900 MHz grade; see Speed grade), and an M8 and M9 mesh at 5.4 um with
+1.6 um straps. Each SRAM has a macro grid of its own:
 M5 straps at 1.08 um across its M4 supply stripes, joined to the core's M6
 straps. The M9 straps are the block's supply pins.
 
