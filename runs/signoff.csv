@@ -18,6 +18,25 @@ mlse,setup_slack_ns,0.041671
 mlse,synth_cells,56551
 mlse,timed_endpoints,48333
 mlse,wire_length_um,365526
+mlse_1g,bench_cycles,5186
+mlse_1g,bench_latency_first_max_cycles,981
+mlse_1g,bench_latency_max_cycles,996
+mlse_1g,bench_steady_end_ns,1257
+mlse_1g,bench_steady_start_ns,745
+mlse_1g,bench_symbols_per_cycle_per_unit,0.75
+mlse_1g,cell_area_um2,10081.6
+mlse_1g,core_area_um2,26685.3
+mlse_1g,die_area_um2,28441.9
+mlse_1g,excepted_endpoints,48
+mlse_1g,exceptions,22
+mlse_1g,hold_slack_ns,0.012235
+mlse_1g,max_delays_ns,1
+mlse_1g,period_ns,1
+mlse_1g,power_mw,59.0173
+mlse_1g,setup_slack_ns,0.036124
+mlse_1g,synth_cells,60035
+mlse_1g,timed_endpoints,48217
+mlse_1g,wire_length_um,412587
 mlse_eco1,bench_cycles,5158
 mlse_eco1,bench_latency_first_max_cycles,981
 mlse_eco1,bench_latency_max_cycles,996
