@@ -94,7 +94,7 @@ $(STAMP_DIR)/views.sha: $(FINAL_DB)
 
 .PHONY: all synth floorplan pdn place cts route finish views picture signoff sim lint equiv early check check-cases model-cases xcheck xcheck-netlist xcheck-placed scan scan-cases registers \
   views-check views-cases grade-targets grade-cases unit eco eco-base eco-signoff eco-checks eco2 eco2-signoff eco2-checks eco2-spares-cases \
-  function bench-checks mutants ci ci-steps ci-lanes tools-check FORCE
+  function bench-checks bench-run coverage-run mutants ci ci-steps ci-lanes tools-check FORCE
 FORCE:
 
 all: finish
@@ -359,6 +359,14 @@ function:
 bench-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(THREADS) --out build/signoff/bench
 
+# The same in two runs, one after the other, as CI runs them: the bench's simulator build and the coverage build
+# each take about 17 GB in one compiler process, and side by side with the mutants' build they exceed 48 GB.
+bench-run:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+
+coverage-run:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(THREADS) --out build/signoff/coverage
+
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants
 
@@ -369,7 +377,7 @@ xcheck-placed: $(PLACE_DB)
 # Continuous integration
 # Three lanes run side by side, each with its own thread count; the steps of a lane run in order. The mutants and the
 # bench take the longest, so each has a lane, and the flow through placement with its checks takes the third.
-CI_LANE_1 := tools-check bench-checks
+CI_LANE_1 := tools-check bench-run coverage-run
 CI_LANE_2 := mutants
 CI_LANE_3 := model-cases xcheck registers unit scan-cases place check check-cases scan xcheck-placed equiv \
   early
