@@ -9,26 +9,36 @@ signed it off.
    :header-rows: 1
 
    * - release
+     - grade
      - commit
      - sign-off configuration
      - rebuild from a checkout of the commit
+   * - 2.0
+     - 1 GHz
+     - ``9948df3``
+     - ``signoff/mlse_1g.toml``
+     - ``make signoff`` (views in ``build/mlse/views``)
    * - 1.3
+     - 900 MHz
      - ``22b89a0``
      - ``signoff/mlse_eco2.toml`` (the base with ``signoff/mlse.toml``)
      - ``make signoff`` builds and signs off the 1.2 base, then the ECO;
        ``make build/eco2/views/stamp`` builds the 1.3 views
        (``build/eco2/views``)
    * - 1.2
+     - 900 MHz
      - ``9dc5aa2``
      - ``signoff/mlse.toml``
      - ``make signoff`` (views in ``build/mlse/views``)
    * - 1.1
+     - 900 MHz
      - ``d64c420``
      - ``signoff/mlse_eco1.toml``
      - ``make signoff`` builds 1.0 and then the ECO; ``make
        build/eco1/views/stamp`` builds the 1.1 views alone
        (``build/eco1/views``)
    * - 1.0
+     - 900 MHz
      - ``df05afd``
      - ``signoff/mlse.toml``
      - ``make signoff`` (views in ``build/mlse/views``)
@@ -39,6 +49,88 @@ from an older commit's, so with the current lock an older release rebuilds in
 full and passes every check but the lock. The 1.1 views were rebuilt this way
 from a clean checkout of ``d64c420`` on the day of release 1.2, and their LEF
 is the source of ``doc/pins_1.1.tsv``.
+
+Release 2.0
+-----------
+
+Release 2.0 of IRURTZUN-MLSE is commit ``9948df3``, the 1 GHz grade. It
+has the function of release 1.3, built from RTL by the full flow at a core
+clock of 1.000 ns, with the outline, pins and supply feed points of release
+1.1 and the spare clusters of release 1.2. The release 1.3 RTL patch is part
+of ``rtl/``, and the benches are those that its bench patch left. Its limits
+are ``signoff/mlse_1g.limits.toml``, and ``signoff/mlse_1g.toml`` adds the
+goals of the release: setup at least +10 ps at SS, hold at least +10 ps at
+FF, at most 59.5 mW on the workload and at most 10,680 um2 of cells. The 900
+MHz grade stays as released in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view of release 2.0
+     - file
+   * - GDS (standard cells merged, SRAM cells empty)
+     - ``build/mlse/final/mlse.gds``
+   * - LEF abstract
+     - ``build/mlse/views/mlse.lef``
+   * - Liberty at SS and FF, at 1.000 ns, one corner a session
+     - ``build/mlse/views/mlse_ss.lib``, ``build/mlse/views/mlse_ff.lib``
+   * - netlist
+     - ``build/mlse/views/mlse.v``
+   * - SPEF
+     - ``build/mlse/views/mlse.spef``
+   * - SDC of both modes
+     - ``build/mlse/views/func.sdc``, ``build/mlse/views/shift.sdc``
+
+Run 38 is its release run. Commit ``982481e``, whose build inputs are those of
+``9948df3`` (which adds the run's record), was cloned into an empty
+folder with a copy of the locked limits beside it, and ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` built every stage, the views and the
+picture, ran the project's own checks and the whole sign-off, alone on the
+machine, in 94 minutes. Its verdict:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 45 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 55 s
+   PASS  design       14 of 14 items passed, 105 s
+   PASS  crossings    7 of 7 items passed, 106 s
+   PASS  equiv        6 of 6 items passed, 210 s
+   PASS  placement    4 of 4 items passed, 227 s
+   PASS  lvs          7 of 7 items passed, 313 s
+   PASS  grid         7 of 7 items passed, 1642 s
+   PASS  bench        16 of 16 items passed, 3096 s
+   PASS  coverage     3 of 3 items passed, 3135 s
+   PASS  parasitics   3 of 3 items passed, 3150 s
+   PASS  electrical   13 of 13 items passed, 3150 s
+   PASS  slack        36 of 36 items passed, 3152 s
+   PASS  corners      11 of 11 items passed, 3152 s
+   PASS  macros       7 of 7 items passed, 3211 s
+   PASS  constrained  19 of 19 items passed, 3402 s
+   PASS  exceptions   3 of 3 items passed, 3403 s
+   PASS  clocks       16 of 16 items passed, 3403 s
+   PASS  sdc          23 of 23 items passed, 3403 s
+   PASS  rtl          6 of 6 items passed, 3467 s
+   PASS  drc          3 of 3 items passed, 4447 s
+   PASS  routing      6 of 6 items passed, 4454 s
+   PASS  gatesim      24 of 24 items passed, 4516 s
+   PASS  mutants      2 of 2 items passed, 4760 s
+   PASS  power        4 of 4 items passed, 4827 s
+   PASS  ir           2 of 2 items passed, 4999 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mlse_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of the release (``runs/014_speed_grade.rst``): setup +36.1 ps at SS
+and hold +12.2 ps at FF, 59.02 mW on the workload at SS, 10,081.6 um2 of
+cells, mean insertion of ``clk`` 242.7 ps at SS by the router's extraction,
+595 hold buffers on functional paths (39 on SRAM inputs and 375 on scan hops
+apart), IR drop 2.12% on VSS and 1.92% on VDD, SLVT share 21.74%.
 
 Release 1.3
 -----------

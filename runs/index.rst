@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow on the commit that it names. Setup slack is at SS,
-0.63 V, 100 C with 5% OCV and 33 ps of uncertainty, against the 1,111 ps clock.
+0.63 V, 100 C with 5% OCV and 33 ps of uncertainty, against the 1,111 ps clock
+up to run 25 and the 1,000 ps clock of the 1 GHz grade from run 26 on.
 Before the clock tree, clocks are ideal and hold is not judged. Area is the
 standard-cell area reported by the placement stage, SRAMs included.
 
@@ -269,3 +270,133 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 12,494
      - :doc:`013_spare_eco`
+   * - 26
+     - 004f1e3
+     - baseline of the 1 GHz grade: the folded RTL with the release 1.3 flow, to GDS; sign-off's power and ir checks under --only
+     - -6.4
+     - -49.8
+     - +17.5 (FF)
+     - 0
+     - 0
+     - 12,666
+     - :doc:`014_speed_grade`
+   * - 27
+     - 004f1e3 with an SLVT tree, skew bound 20 ps (scratch copy of the flow)
+     - routed; endpoint slack on the global routes and the extraction compared
+     - +8.6
+     - 0
+     - +18.0 (FF)
+     - 0
+     - not run
+     - 12,575
+     - :doc:`014_speed_grade`
+   * - 28
+     - 27 with gate cloning
+     - as 27: no gate was copied
+     - +8.6
+     - 0
+     - +18.0 (FF)
+     - 0
+     - not run
+     - 12,575
+     - :doc:`014_speed_grade`
+   * - 29
+     - 27 with hold margins of 5 and 14 ps
+     - routed
+     - +9.1
+     - 0
+     - +13.5 (FF)
+     - 0
+     - not run
+     - 12,521
+     - :doc:`014_speed_grade`
+   * - 30
+     - 29 with useful skew
+     - as 29: no room under the skew bound
+     - +9.1
+     - 0
+     - +13.5 (FF)
+     - 0
+     - not run
+     - 12,521
+     - :doc:`014_speed_grade`
+   * - 31
+     - 29 with an LVT tree
+     - routed: insertion 300.5 ps
+     - +0.6
+     - 0
+     - +12.9 (FF)
+     - 0
+     - not run
+     - 12,619
+     - :doc:`014_speed_grade`
+   * - 32
+     - 29 with an RVT tree
+     - routed: insertion 341.9 ps
+     - -2.1
+     - -3.2
+     - +11.2 (FF)
+     - 0
+     - not run
+     - 12,650
+     - :doc:`014_speed_grade`
+   * - 33
+     - 29 without hold repair at the tree
+     - routed
+     - +7.0
+     - 0
+     - +12.7 (FF)
+     - 0
+     - not run
+     - 12,482
+     - :doc:`014_speed_grade`
+   * - 34
+     - 33 with a hold margin of 12 ps
+     - routed
+     - +7.8
+     - 0
+     - +12.3 (FF)
+     - 0
+     - not run
+     - 12,472
+     - :doc:`014_speed_grade`
+   * - 35
+     - 34 with the units' tables left out of synthesis's clock gating
+     - to GDS
+     - +18.4
+     - 0
+     - +11.5 (FF)
+     - 0
+     - not run
+     - 12,704
+     - :doc:`014_speed_grade`
+   * - 36
+     - b9d8e66 and eb762f9 (the flag lead working)
+     - to GDS; own checks passed
+     - +27.8
+     - 0
+     - +12.4 (FF)
+     - 0
+     - not run
+     - 12,696
+     - :doc:`014_speed_grade`
+   * - 37
+     - f65cfb5 (M6 and M7 at 5.4 um)
+     - to GDS; own checks passed; whole sign-off: 28 passed, record not yet written
+     - +36.1 (sign-off; +28.3 by the router's extraction)
+     - 0
+     - +12.2 (FF, sign-off; +12.5 by the router's extraction)
+     - 0
+     - 0
+     - 12,698
+     - :doc:`014_speed_grade`
+   * - 38
+     - 982481e (release 2.0 is 9948df3)
+     - release run from a clean checkout: every own check passed, SIGNOFF PASS mlse_1g (28 passed) with the four goals met, record written
+     - +36.1 (sign-off)
+     - 0
+     - +12.2 (FF, sign-off)
+     - 0
+     - 0
+     - 12,698
+     - :doc:`014_speed_grade`
