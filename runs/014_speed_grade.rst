@@ -396,6 +396,6 @@ error: Killed signal terminated program cc1plus``). The mutants and the 12
 steps of the third lane passed. Commit 9e8b556 runs the bench and the
 coverage check one after the other in the first lane (``make bench-run
 coverage-run``). CI on a clean checkout of 9e8b556 with an empty ``HOME``:
-16 steps passed, 0 failed, in 40 minutes, against the aim of 20 minutes;
+16 steps passed, 0 failed, in 36 minutes, against the aim of 20 minutes;
 the first lane, with its two builds of about 9 minutes each one after the
 other, sets the time.

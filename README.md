@@ -29,7 +29,7 @@ in 94 minutes for the whole call. Release 2.0 is commit
 inputs are those of `982481e`. No sign-off item is pending (there is no
 `signoff/pending`), and `tb/pending` holds only its locked row `*`. CI
 (`.ci/run`, three lanes) passed with an empty `HOME` in a clean checkout of
-`9e8b556`: 16 steps passed, 0 failed, in 40 minutes
+`9e8b556`: 16 steps passed, 0 failed, in 36 minutes
 ([runs/014_speed_grade.rst](runs/014_speed_grade.rst)). The 900 MHz grade stays
 as released (release 1.3, commit `22b89a0`).
 
@@ -291,7 +291,7 @@ Release 1.0 is commit `df05afd`. A clean checkout of it gave SIGNOFF PASS with
 - The gate-level patch of a metal-only change is written by hand against the
   base's net names; no tool computes a spare-cell patch. The spare stage was
   last used for release 1.3; on the release 2.0 base only its bad case runs.
-- CI takes 40 minutes against its 20-minute aim: each simulator build of the
+- CI takes 36 minutes against its 20-minute aim: each simulator build of the
   locked bench (the bench of release 1.3) takes about 17 GB and 9 minutes in
   one compiler process, so the bench and the coverage check run one after the
   other in the first lane; side by side with the mutants' build they were
@@ -343,7 +343,7 @@ and the four-state reset simulation of the placed netlist, the equivalence
 proof of the placed netlist and `signoff run --early` on the placed DEF, one
 after another. Every bench run is at 1.000 ns. `.ci/run` runs the same steps
 lane by lane and counts them (`make -s ci-lanes` lists the lanes); in a clean
-checkout on this machine (15 cores) it took 40 minutes. `make signoff`
+checkout on this machine (15 cores) it took 36 minutes. `make signoff`
 builds every stage to GDS, the hand-off views (`build/mlse/views`: LEF,
 Liberty at SS and FF, netlist, SPEF, SDC of both modes) and the picture, runs
 the project's own checks on the final layout (the views check with the pin
