@@ -66,6 +66,14 @@ $(FINAL_REPORT_DIR)/paths.tsv: $(FINAL_DB) flow/grt_report.tcl flow/corners.tcl 
 final-report: $(FINAL_REPORT_DIR)/paths.tsv scripts/grt_summary
 	scripts/grt_summary $(FINAL_REPORT_DIR) | tee $(FINAL_REPORT_DIR)/summary.txt
 
+# Routed length of the scatter, survivor and gather buses and of all nets
+$(FINAL_REPORT_DIR)/buses.tsv: $(FINAL_DB) flow/bus_report.tcl flow/setup.tcl $(PART_SETTINGS)
+	mkdir -p $(LOG_DIR) $(FINAL_REPORT_DIR)
+	$(STAGE_ENV) IN=$(FINAL_DB) OUT=$@ $(ROUTER) flow/bus_report.tcl 2>&1 | tee $(LOG_DIR)/bus_report.log
+
+bus-report: $(FINAL_REPORT_DIR)/buses.tsv
+	column -t -s "$$(printf '\t')" $<
+
 # Simulation
 # Each run of the design file's bench passes only if the simulator exits 0 and the bench's last line is BENCH PASS.
 SIM_DIR := $(BUILD_DIR)/sim
