@@ -5,10 +5,16 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-# Design and folders
+# Design, part and folders
+# PART picks the part: mlse_1g_tall, the tall slot of a column (release 3.0), or mlse_1g, the wide slot of release 2.0.
+# Its file in flow/parts holds all that differs by outline, and names its build folder and sign-off configuration.
 DESIGN := mlse
-BUILD_DIR := build/$(DESIGN)
+PART ?= mlse_1g_tall
+PART_FILE := flow/parts/$(PART).toml
+part_field = $(shell scripts/part_settings $(PART_FILE) --get $(1))
+BUILD_DIR := $(call part_field,build)
 STAMP_DIR := $(BUILD_DIR)/stamps
+PART_SETTINGS := $(BUILD_DIR)/part.tcl
 LOG_DIR := $(BUILD_DIR)/logs
 THREADS ?= 4
 export THREADS
@@ -21,7 +27,7 @@ MODEL_FILES := $(sort $(wildcard models/*.sv))
 BENCH_TOP := $(call design_field,["bench"]["top"])
 BENCH_FILES := $(call design_field,["bench"]["files"])
 BENCH_PERIOD := $(call design_field,["clocks"][0]["period_ns"])
-SIGNOFF_CONFIG := signoff/$(DESIGN)_1g.toml
+SIGNOFF_CONFIG := $(call part_field,signoff)
 
 # Slow corner Liberty, SRAM last
 # Synthesis maps to RVT and LVT, with flops and clock gates from RVT. Repair in layout may also take SLVT cells, so
@@ -64,17 +70,23 @@ VIEWS_DIR := $(BUILD_DIR)/views
 # Inputs of each stage
 # A layout stage reads its own script and every shared script of the flow, besides the result of the stage before.
 # The ECO scripts and the picture scripts are no base stage's input: each picture has its own rule.
-FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) image spares_image grt_report,flow/$(stage).tcl) flow/eco%.tcl, \
+FLOW_SHARED := $(filter-out $(foreach stage,$(STAGES) image spares_image grt_report bus_report,flow/$(stage).tcl) flow/eco%.tcl, \
   $(sort $(wildcard flow/*.tcl)))
 SDC_INPUTS := constraints/func.sdc /opt/signoff/sdc.tcl
 INPUTS_synth := design.json $(RTL_FILES) $(SDC_INPUTS) tools/synth.tcl $(LIB_SOURCES) $(LIB_PLAIN)
-INPUTS_floorplan := $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SHARED) $(SDC_INPUTS) doc/pins_1.1.tsv
-INPUTS_pdn := $(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_SHARED)
-INPUTS_place := $(PDN_DB) flow/place.tcl $(FLOW_SHARED) $(SDC_INPUTS) doc/pins_1.1.tsv
-INPUTS_cts := $(PLACE_DB) flow/cts.tcl $(FLOW_SHARED) scripts/clock_report $(SDC_INPUTS)
-INPUTS_route := $(CTS_DB) flow/route.tcl $(FLOW_SHARED) scripts/clock_report $(SDC_INPUTS)
-INPUTS_finish := $(ROUTE_DB) flow/finish.tcl $(FLOW_SHARED) scripts/clock_report $(SDC_INPUTS)
-INPUTS_views := $(FINAL_DB) flow/views.tcl $(FLOW_SHARED) constraints/func.sdc constraints/shift.sdc
+INPUTS_floorplan := $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SHARED) $(PART_SETTINGS) $(SDC_INPUTS) doc/pins_1.1.tsv
+INPUTS_pdn := $(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_SHARED) $(PART_SETTINGS)
+INPUTS_place := $(PDN_DB) flow/place.tcl $(FLOW_SHARED) $(PART_SETTINGS) $(SDC_INPUTS) doc/pins_1.1.tsv
+INPUTS_cts := $(PLACE_DB) flow/cts.tcl $(FLOW_SHARED) $(PART_SETTINGS) scripts/clock_report $(SDC_INPUTS)
+INPUTS_route := $(CTS_DB) flow/route.tcl $(FLOW_SHARED) $(PART_SETTINGS) scripts/clock_report $(SDC_INPUTS)
+INPUTS_finish := $(ROUTE_DB) flow/finish.tcl $(FLOW_SHARED) $(PART_SETTINGS) scripts/clock_report $(SDC_INPUTS)
+INPUTS_views := $(FINAL_DB) flow/views.tcl $(FLOW_SHARED) $(PART_SETTINGS) constraints/func.sdc constraints/shift.sdc
+
+$(PART_SETTINGS): $(PART_FILE) scripts/part_settings
+	@mkdir -p $(@D)
+	scripts/part_settings $(PART_FILE) --tcl $@
+
+export PART_TCL := $(CURDIR)/$(PART_SETTINGS)
 
 # Stamp each stage with the hash of its inputs
 # The stamp is rewritten only when the hash changes, so a stage is redone when its inputs change in content and not
@@ -84,6 +96,7 @@ $(STAMP_DIR)/%.sha: FORCE
 	@sha256sum $(INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(foreach stage,$(filter-out synth,$(STAGES)),$(STAMP_DIR)/$(stage).sha): $(PART_SETTINGS)
 $(STAMP_DIR)/floorplan.sha: $(SYNTH_NETLIST)
 $(STAMP_DIR)/pdn.sha: $(FLOORPLAN_DB)
 $(STAMP_DIR)/place.sha: $(PDN_DB)
@@ -92,7 +105,7 @@ $(STAMP_DIR)/route.sha: $(CTS_DB)
 $(STAMP_DIR)/finish.sha: $(ROUTE_DB)
 $(STAMP_DIR)/views.sha: $(FINAL_DB)
 
-.PHONY: all synth floorplan pdn place cts route finish views picture signoff sim lint equiv early check check-cases model-cases xcheck xcheck-netlist xcheck-placed scan scan-cases registers \
+.PHONY: all synth floorplan pdn place cts route finish views picture signoff release-layout part-signoff abutment-cases bus-report sim lint equiv early check check-cases model-cases xcheck xcheck-netlist xcheck-placed scan scan-cases registers \
   views-check views-cases grade-targets grade-cases unit eco eco-base eco-signoff eco-checks eco2 eco2-signoff eco2-checks eco2-spares-cases \
   function bench-checks bench-run coverage-run mutants ci ci-steps ci-lanes tools-check FORCE
 FORCE:
@@ -128,17 +141,41 @@ spares-picture: $(BUILD_DIR)/spares.png
 $(BUILD_DIR)/spares.png: $(PLACE_DEF) flow/spares_image.tcl
 	QT_QPA_PLATFORM=offscreen IN=$(PLACE_DEF) OUT=$@ openroad -exit -no_init flow/spares_image.tcl
 
-# Full sign-off and the project's own checks on the final layout
-signoff: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS)
+# Release build of both parts
+# The wide part of release 2.0 is built to GDS and views and must give the layout of its release run again, which
+# its own checks then confirm. The tall part is signed off with every own check. SIGNOFF_ARGS passes options to the
+# tall part's sign-off.
+signoff:
+	$(MAKE) PART=mlse_1g release-layout
+	$(MAKE) PART=mlse_1g_tall part-signoff
+
+# The part's final layout against the layout of its release run, for a part that names one
+RELEASED_DEF_SHA := $(call part_field,final_def_sha256)
+
+release-layout: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS)
+	$(MAKE) views picture
+	test -n "$(RELEASED_DEF_SHA)" || { echo "release-layout: part $(PART) names no released layout"; exit 1; }
+	echo "$(RELEASED_DEF_SHA)  $(FINAL_DEF)" | sha256sum --check
+	$(MAKE) views-check
+	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF) --part $(PART_FILE)
+
+# Full sign-off of the part and the project's own checks on its final layout
+part-signoff: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) views picture
 	$(MAKE) views-check views-cases
 	$(MAKE) scan SCAN_DEF=$(FINAL_DEF) SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) xcheck xcheck-netlist model-cases registers
-	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF)
+	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF) --part $(PART_FILE)
 	scripts/slvt_share $(FINAL_DEF)
-	$(MAKE) grade-targets grade-cases final-report
+	$(MAKE) grade-targets grade-cases final-report bus-report
+	$(MAKE) abutment-cases
 	$(MAKE) eco2-spares-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+# Abutment rule on the final GDS, which must be clean, and on bad copies, each of which it must fail
+# Sign-off's drc runs the same rule on the tall part.
+abutment-cases: $(FINAL_GDS)
+	python3 tests/cases/abutment_bad_inputs.py --gds $(FINAL_GDS) --work $(BUILD_DIR)/abutment
 
 # Targets of the 1 GHz grade that sign-off does not judge, and the same check on bad copies, each of which must fail
 FINAL_CLOCK_REPORT := $(BUILD_DIR)/reports/finish_clock.rpt
@@ -238,7 +275,7 @@ eco-checks: $(ECO_VIEWS_DIR)/stamp $(ECO_FINAL_DIR)/$(DESIGN).png $(ECO_FINAL_DI
 	python3 tests/cases/views_bad_inputs.py --views $(ECO_VIEWS_DIR) --def $(ECO_FINAL_DEF) --gds $(ECO_FINAL_GDS)
 	$(MAKE) scan SCAN_DEF=$(ECO_FINAL_DEF) SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_DIR=$(ECO_DIR)/scan
 	$(MAKE) xcheck unit
-	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(ECO_FINAL_DEF)
+	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(ECO_FINAL_DEF) --part $(PART_FILE)
 	scripts/slvt_share $(ECO_FINAL_DEF)
 
 # Metal-only change on the spare cells of the routed base
@@ -306,7 +343,7 @@ eco2-checks: $(ECO2_VIEWS_DIR)/stamp $(ECO2_FINAL_DIR)/$(DESIGN).png $(ECO2_FINA
 	python3 tests/cases/views_bad_inputs.py --views $(ECO2_VIEWS_DIR) --def $(ECO2_FINAL_DEF) --gds $(ECO2_FINAL_GDS)
 	$(MAKE) scan SCAN_DEF=$(ECO2_FINAL_DEF) SCAN_NETLIST=$(ECO2_FINAL_NETLIST) SCAN_DIR=$(ECO2_DIR)/scan
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO2_FINAL_NETLIST) XCHECK_NETLIST_DIR=$(ECO2_DIR)/xcheck_netlist
-	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(ECO2_FINAL_DEF)
+	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(ECO2_FINAL_DEF) --part $(PART_FILE)
 	scripts/slvt_share $(ECO2_FINAL_DEF)
 	$(MAKE) eco2-spares-cases
 
@@ -315,17 +352,23 @@ eco2-signoff: $(ECO2_FINAL_DB) $(ECO2_FINAL_DEF) $(ECO2_FINAL_GDS)
 	$(MAKE) eco2-checks
 	signoff run $(ECO2_CONFIG) -j $(THREADS) $(ECO2_SIGNOFF_ARGS)
 
-# Outline and pins of release 1.1, which every later release must keep
-# The table is written from the LEF of release 1.1. RELEASE_CHECKOUT names a checkout of its commit in which
-# `make build/eco1/views/stamp` has built that LEF.
-PIN_TABLE := doc/pins_1.1.tsv
+# Pin table of the part, which the views check holds the built LEF to
+# The wide part keeps the outline and pins of release 1.1, whose table is written from the LEF of release 1.1:
+# RELEASE_CHECKOUT names a checkout of its commit in which `make build/eco1/views/stamp` has built that LEF. The
+# tall part's table is written from the LEF of its release build in this checkout, `make pin-table-tall` on a clean
+# tree.
+PIN_TABLE := $(call part_field,check.pin_table)
 PIN_TABLE_COMMIT := d64c420
 
-.PHONY: pin-table
+.PHONY: pin-table pin-table-tall
 pin-table:
 	test -n "$(RELEASE_CHECKOUT)" || { echo "pin-table: set RELEASE_CHECKOUT to a checkout of $(PIN_TABLE_COMMIT)"; exit 1; }
 	scripts/pin_table --lef $(RELEASE_CHECKOUT)/build/eco1/views/$(DESIGN).lef --release 1.1 \
-	  --commit $(PIN_TABLE_COMMIT) --out $(PIN_TABLE)
+	  --commit $(PIN_TABLE_COMMIT) --out doc/pins_1.1.tsv
+
+pin-table-tall:
+	$(MAKE) PART=mlse_1g_tall views
+	scripts/pin_table --lef build/mlse_tall/views/$(DESIGN).lef --release 3.0 --out doc/pins_tall.tsv
 
 # Hand-off views read back and checked against each other, and the same check on broken copies, each of which must fail
 views-check: $(VIEWS_DIR)/stamp $(FINAL_DEF) $(FINAL_GDS)
@@ -340,12 +383,12 @@ early: $(PLACE_DEF)
 
 # Floorplan and scan targets of the placed layout
 check: $(PLACE_DEF)
-	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF)
+	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) --part $(PART_FILE)
 	scripts/slvt_share $(PLACE_DEF)
 
 # The floorplan check must reject a moved pin and a mirrored SRAM
 check-cases: $(PLACE_DEF)
-	python3 tests/cases/floorplan_bad_inputs.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF)
+	python3 tests/cases/floorplan_bad_inputs.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) --part $(PART_FILE)
 
 # Unit testbenches of the RTL
 unit:

@@ -3,10 +3,7 @@
 set stage floorplan
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 
-set netlist $::env(PROJECT_ROOT)/build/mlse/synth/mlse.v
-if {[info exists ::env(NETLIST)]} {
-  set netlist $::env(NETLIST)
-}
+set netlist $::env(NETLIST)
 
 # Read the netlist
 read_verilog $netlist
@@ -67,19 +64,16 @@ foreach inst $macros {
   set macro_area [expr {$macro_area + double([[$inst getMaster] getArea]) / $dbu / $dbu}]
 }
 
-# Keep the core of the lane's footprint
-# The outline was sized at RTL freeze for 46% at 1.5:1 (494 rows of 3,705 sites), and every release keeps it, so the
-# block replaces the one before it in the lane. The netlist's own area now only sets the utilization.
-set aspect 1.5
-set rows 494
-set sites 3705
+# Keep the core and margins of the part's slot
+# Both parts have the area of the outline sized at RTL freeze for 46% at 1.5:1, and the netlist's own area now only
+# sets the utilization. Each margin is a whole number of rows and sites, and the one above and below the core is also
+# a whole number of M4 pitches, so that rows and tracks start in step.
+set rows $part(outline.rows)
+set sites $part(outline.sites)
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
-
-# Keep 8 rows above and below the core and 1.5 times that to the sides, so the die keeps the aspect too
-# The margin is a multiple of both the row height and the M4 pitch, so rows and tracks start in step.
-set margin_y [expr {8 * $row_height}]
-set margin_x [expr {$aspect * $margin_y}]
+set margin_y [expr {$part(outline.margin_rows) * $row_height}]
+set margin_x $part(outline.margin_x)
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan \
@@ -124,25 +118,33 @@ proc on_track {y direction} {
   return [expr {$m4_origin + $steps * $m4_pitch - $pin_offset}]
 }
 
-# Place and fix the SRAMs flush with the core edges, pin edge toward their logic
-# R0 has the pins on the west edge, MY on the east. Input banks stand back to back in pairs at the west end of the
-# north and south edges, so that each pair serves the input stage from its west side and the scatter from its east
-# side. The west pocket is wide enough for tapped rows and the input stage.
-set west_pocket 20.0
-set north [on_track [expr {$core_top - $ram_height}] down]
-set south [on_track $core_bottom up]
-set pair_left [expr {round(($core_left + $west_pocket) / $site_width) * $site_width}]
-set pair_middle [expr {$pair_left + $ram_width}]
-set east [expr {$core_right - $ram_width}]
-set middle [on_track [expr {$core_middle - $ram_height / 2}] down]
-set macro_places [list \
-  IB0 $pair_left $north R0 \
-  IB1 $pair_middle $north MY \
-  IB2 $pair_left $south R0 \
-  IB3 $pair_middle $south MY \
-  SB0 $east $north R0 \
-  SB1 $east $south R0 \
-  OB $east $middle R0]
+# Place and fix the SRAMs as the part gives them, pin edge toward their logic
+# An SRAM's x is taken from the core's west edge on the site grid, from the east edge, or beside another SRAM, and its
+# y from the north or south edge or from the middle, moved onto the M4 tracks. R0 has the pins on the west edge, MY
+# on the east.
+set macro_places {}
+foreach entry $part(macro) {
+  set role [dict get $entry role]
+  lassign [dict get $entry x] x_anchor x_value
+  lassign [dict get $entry y] y_anchor y_value
+  switch $x_anchor {
+    west {set x [expr {round(($core_left + $x_value) / $site_width) * $site_width}]}
+    east {set x [expr {$core_right - $ram_width - $x_value}]}
+    beside {set x [expr {$macro_x($x_value) + $ram_width}]}
+    default {error "floorplan: $role has x anchor $x_anchor"}
+  }
+  switch $y_anchor {
+    north {set y [on_track [expr {$core_top - $ram_height - $y_value}] down]}
+    south {set y [on_track [expr {$core_bottom + $y_value}] up]}
+    middle {set y [on_track [expr {$core_middle - $ram_height / 2 + $y_value}] down]}
+    default {error "floorplan: $role has y anchor $y_anchor"}
+  }
+  set macro_x($role) $x
+  lappend macro_places $role $x $y [dict get $entry orientation]
+}
+if {[llength $macro_places] != 4 * [llength $macros]} {
+  error "floorplan: the part places [expr {[llength $macro_places] / 4}] SRAMs of [llength $macros]"
+}
 foreach {role x y orientation} $macro_places {
   place_macro -macro_name [$macro($role) getName] -location [list $x $y] -orientation $orientation -exact
   $macro($role) setPlacementStatus FIRM

@@ -26,8 +26,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 # M8 and M9 run at half the pitch of the straps below them, since they carry the current from the bumps across the
 # block. Their width is near the layers' 2 um limit, and the spacing of 1.1 um clears the 1 um rule of wide metal.
+# In a column of abutted slots the M9 straps stop at the core, so that no strap meets the copy above or below it.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0 -extend_to_boundary
+if {$part(power.m9_to_edges)} {
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0 -extend_to_boundary
+} else {
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+}
 
 # Vias
 # The default V6 and V8 arrays break the cut spacing rules, so their cut pitch is given.

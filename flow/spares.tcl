@@ -146,12 +146,13 @@ for {set dx [expr {-$reach / $site_width}]} {$dx <= $reach / $site_width} {incr 
 }
 set moves [lsort -integer -index 0 $moves]
 
-# Lay the clusters on a grid of 9 by 6 over the core
-# The pitch is 22.23 um both ways, which puts every point of the open rows within 16 um of a cluster's centre and
-# the rows beside the SRAMs within 19 um. A grid point on an SRAM is dropped, and one in a keep-out, a hold-buffer
-# channel or on a tap moves to the nearest place where the whole cluster fits.
-set grid_columns 9
-set grid_rows 6
+# Lay the clusters on the part's grid over the core
+# The pitch is about 22.2 um both ways on either part (9 by 6 on the wide core, 6 by 9 on the tall one), which puts
+# every point of the open rows within 16 um of a cluster's centre and the rows beside the SRAMs within 19 um. A grid
+# point on an SRAM is dropped, and one in a keep-out, a hold-buffer channel or on a tap moves to the nearest place
+# where the whole cluster fits.
+set grid_columns $part(spares.columns)
+set grid_rows $part(spares.rows)
 set pitch_x [expr {double([$core dx]) / $grid_columns}]
 set pitch_y [expr {double([$core dy]) / $grid_rows}]
 set cluster_height [expr {$stack_rows * $row_height}]

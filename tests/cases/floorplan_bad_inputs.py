@@ -74,6 +74,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF written by the placement stage")
+    parser.add_argument("--part", required=True, help="part file of the layout")
     args = parser.parse_args()
 
     good = {}
@@ -90,7 +91,7 @@ def main():
                 handle.write(mutate(good[target]))
             files = {"floorplan": args.floorplan, "placed": args.placed, target: bad}
             run = subprocess.run([sys.executable, CHECK, "--floorplan", files["floorplan"], "--placed",
-                                  files["placed"]], capture_output=True, text=True)
+                                  files["placed"], "--part", args.part], capture_output=True, text=True)
             caught = run.returncode == 1 and f"check_floorplan: {check}: FAIL" in run.stdout
             for line in run.stdout.splitlines():
                 if ": FAIL" in line:
