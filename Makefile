@@ -419,15 +419,20 @@ xcheck-placed: $(PLACE_DB)
 
 # Continuous integration
 # Three lanes run side by side, each with its own thread count; the steps of a lane run in order. The mutants and the
-# bench take the longest, so each has a lane, and the flow through placement with its checks takes the third.
+# bench take the longest, so each has a lane, and both parts through placement with their checks take the third.
 CI_LANE_1 := tools-check bench-run coverage-run
 CI_LANE_2 := mutants
 CI_LANE_3 := model-cases xcheck registers unit scan-cases place check check-cases scan xcheck-placed equiv \
-  early
+  early ci-wide
 CI_THREADS_1 := 5
 CI_THREADS_2 := 6
 CI_THREADS_3 := 4
 CI_STEPS := $(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3)
+
+# The wide part of release 2.0 through placement, with its floorplan checks, equivalence and the early sign-off
+.PHONY: ci-wide
+ci-wide:
+	$(MAKE) PART=mlse_1g place check check-cases equiv early
 
 # One line a lane: its thread count, then its steps
 ci-lanes:

@@ -9,6 +9,9 @@ if {[info exists ::env(THREADS)]} {
 }
 set_thread_count $threads
 
+# Read the part's outline, SRAM places, pins, grid, clock and spares
+source $::env(PART_TCL)
+
 set sdc $::env(PROJECT_ROOT)/constraints/func.sdc
 if {[info exists ::env(SDC)]} {
   set sdc $::env(SDC)

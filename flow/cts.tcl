@@ -32,7 +32,19 @@ foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
 set clock_cell_strong BUFx12f_ASAP7_75t_SL
 set clock_cell_flag BUFx4_ASAP7_75t_SL
 estimate_parasitics -placement
+
+# Price power in the tree and in every repair after it, where the part asks for it
+# In the tall outline the builder makes a deeper tree than in the wide one, 0.66 mW dearer at SS (run 39). The tree
+# is built on a vectorless estimate of power, and the repairs that follow, here and in the routing stage, weigh 1% of
+# power as 1% of area, a setting that the database keeps.
+if {$part(clock.price_power)} {
+  set_power_test -vectorless
+  set_opt_config -area_per_power 1
+}
 clock_tree_synthesis -balance_levels -max_skew 20 -buf_list $clock_buffers
+if {$part(clock.price_power)} {
+  set_power_test -off
+}
 
 # Clock each synchronizer's second stage from its first stage's leaf
 # The stages have no cell between them that hold repair could pad, and on leaves apart the second stage was clocked

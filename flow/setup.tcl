@@ -9,7 +9,7 @@ if {[info exists ::env(THREADS)]} {
 }
 set_thread_count $threads
 
-# Read the part's outline, SRAM places, pins, grid and spares
+# Read the part's outline, SRAM places, pins, grid, clock and spares
 source $::env(PART_TCL)
 
 set sdc $::env(PROJECT_ROOT)/constraints/func.sdc
