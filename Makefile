@@ -150,7 +150,7 @@ signoff:
 	$(MAKE) PART=mlse_1g_tall part-signoff
 
 # The part's final layout against the layout of its release run, for a part that names one
-RELEASED_DEF_SHA := $(call part_field,final_def_sha256)
+RELEASED_DEF_SHA := $(shell scripts/part_settings $(PART_FILE) --get final_def_sha256 --default "")
 
 release-layout: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) views picture

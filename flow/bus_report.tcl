@@ -36,7 +36,7 @@ set buses {
   gather {^u_traceback[0-9][./]ob_} {^u_reorder[./]}
 }
 set report [open $::env(OUT) w]
-puts $report "bus\tsources\tnets\tlength_um"
+puts $report "bus\tsources\tnets\tlength_um\tlongest_net_um"
 foreach {bus from to} $buses {
   set sources 0
   set counted {}
@@ -78,10 +78,15 @@ foreach {bus from to} $buses {
     }
   }
   set total 0.0
+  set longest 0.0
   dict for {name net} $counted {
-    set total [expr {$total + [routed_length $net]}]
+    set length [routed_length $net]
+    set total [expr {$total + $length}]
+    if {$length > $longest} {
+      set longest $length
+    }
   }
-  puts $report [format "%s\t%d\t%d\t%.1f" $bus $sources [dict size $counted] $total]
+  puts $report [format "%s\t%d\t%d\t%.1f\t%.1f" $bus $sources [dict size $counted] $total $longest]
 }
 
 # Add up every signal and clock net
@@ -93,6 +98,6 @@ foreach net [$block getNets] {
     CLOCK {set clock [expr {$clock + [routed_length $net]}]}
   }
 }
-puts $report [format "all signal nets\t-\t-\t%.1f" $signal]
-puts $report [format "all clock nets\t-\t-\t%.1f" $clock]
+puts $report [format "all signal nets\t-\t-\t%.1f\t-" $signal]
+puts $report [format "all clock nets\t-\t-\t%.1f\t-" $clock]
 close $report

@@ -22,6 +22,10 @@ RULES = [f"{kind}_{name}" for name, _ in METALS + VIAS for kind in ("outline", "
 # Order layers to move shapes on
 MOVED = ["M5", "M4", "M6", "M7", "M3", "M2", "M8", "M9", "M1"]
 
+# Largest spacing of each metal in um, as the deck takes it
+SPACING = {"M1": 0.031, "M2": 0.031, "M3": 0.031, "M4": 0.040, "M5": 0.040, "M6": 0.040, "M7": 0.040,
+           "M8": 1.000, "M9": 1.000}
+
 # Set limits of a picked shape in um
 CLEARANCE = 4.0
 LEAST_HEIGHT = 0.1
@@ -131,11 +135,28 @@ def touch_both(database, layout, cell, height):
     raise ValueError("no two metal shapes of one layer in the top cell to move")
 
 
+def near_north(share):
+    """Move one shape up to a share of half its layer's spacing below the north edge."""
+    def edit(database, layout, cell, height):
+        for name in MOVED:
+            shape = pick_shape(layout, cell, name, height, False)
+            if shape is not None:
+                gap = round(share * SPACING[name] / 2 / layout.dbu)
+                box = shape.bbox()
+                shape.transform(database.Trans(0, height - gap - box.top))
+                return name, f"{name} shape moved to {shape.dbbox()}, {gap * layout.dbu:.4f} um below the north edge"
+        raise ValueError("no metal shape in the top cell to move")
+    return edit
+
+
 # List bad copies and expected rules
+# A case whose rule is None is a shape moved just outside the band that the rules keep clear, which no rule may flag.
 CASES = [
     ("touch_north", touch_north, "edge"),
     ("cross_north", cross_north, "outline"),
     ("touch_both", touch_both, "space"),
+    ("inside_band", near_north(0.9), "edge"),
+    ("outside_band", near_north(1.1), None),
 ]
 
 
@@ -166,8 +187,8 @@ def main():
     # Prepare work folder
     if arguments.work:
         work = os.path.abspath(arguments.work)
-        if inside(work, ROOT):
-            sys.exit(f"{PREFIX}: the work folder {work} lies in the repository")
+        if inside(work, ROOT) and not inside(work, os.path.join(ROOT, "build")):
+            sys.exit(f"{PREFIX}: the work folder {work} lies in the repository outside build/")
         os.makedirs(work, exist_ok=True)
     else:
         work = tempfile.mkdtemp(prefix="abutment_")
@@ -215,8 +236,16 @@ def main():
             say(f"{name}: FAIL ({error})")
             failed += 1
             continue
-        rule = f"{kind}_{layer}"
         fired = ", ".join(f"{rule} {count}" for rule, count in sorted(counts.items()) if count) or "none"
+        if kind is None:
+            if sum(counts.values()) == 0:
+                say(f"{name}: PASS (no marker, as for a shape outside the band)")
+                passed += 1
+            else:
+                say(f"{name}: FAIL (markers on a shape outside the band: {fired})")
+                failed += 1
+            continue
+        rule = f"{kind}_{layer}"
         if counts[rule] > 0:
             say(f"{name}: PASS ({rule} fired; markers: {fired})")
             passed += 1

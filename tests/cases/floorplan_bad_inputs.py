@@ -7,6 +7,7 @@ import re
 import subprocess
 import sys
 import tempfile
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CHECK = os.path.join(ROOT, "scripts", "check_floorplan")
@@ -61,12 +62,30 @@ def widen_die(text):
     return widened
 
 
+def swap_bus_pins(text):
+    """Swap the places of ahb_hwdata[0] and ahb_hwdata[1], which keeps both on their edge."""
+    patterns = {}
+    places = {}
+    for bit in (0, 1):
+        patterns[bit] = re.compile(rf"(- ahb_hwdata\\?\[{bit}\\?\] \+ NET [^;]*?\+ (?:PLACED|FIXED) )(\(\s*-?\d+\s+-?\d+\s*\))")
+        match = patterns[bit].search(text)
+        if not match:
+            raise ValueError(f"ahb_hwdata[{bit}] not found among the pins")
+        places[bit] = match.group(2)
+    for bit, other in ((0, 1), (1, 0)):
+        text, count = patterns[bit].subn(lambda match: match.group(1) + places[other], text, count=1)
+        if count != 1:
+            raise ValueError(f"ahb_hwdata[{bit}] could not be moved")
+    return text
+
+
 CASES = [
     ("moved west pin", move_west_pin, "pin sides", "placed"),
     ("mirrored OB", turn_output_buffer, "macro orientation", "placed"),
     ("removed spare cluster", remove_cluster, "spare reach", "placed"),
     ("unfixed spares", unfix_spares, "spare cells", "placed"),
     ("die one site wider", widen_die, "footprint", "floorplan"),
+    ("two AHB pins swapped", swap_bus_pins, "pin order", "placed"),
 ]
 
 
@@ -81,10 +100,16 @@ def main():
     for target in ("floorplan", "placed"):
         with open(getattr(args, target)) as handle:
             good[target] = handle.read()
+    with open(args.part, "rb") as handle:
+        planned = "group" in tomllib.load(handle).get("pins", {})
     passed = 0
     failed = 0
     with tempfile.TemporaryDirectory() as folder:
         for name, mutate, check, target in CASES:
+            if check == "pin order" and not planned:
+                print(f"floorplan_bad_inputs: {name}: skipped, the part draws its pins from a table, whose bad copies "
+                      "the views cases cover")
+                continue
             print(f"floorplan_bad_inputs: {name}")
             bad = os.path.join(folder, "bad.def")
             with open(bad, "w") as handle:

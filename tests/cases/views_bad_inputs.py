@@ -111,32 +111,60 @@ def lef_pin(text, name):
     return match.start(), match.end()
 
 
-def south_neighbours(text, name):
-    """A south edge pin and the next one east of it, each with its one RECT."""
+def edge_pins(text):
+    """Edge and place along it of each pin with one RECT on an edge of the outline."""
+    size = re.search(r"SIZE (\S+) BY (\S+) ;", text)
+    if not size:
+        raise ValueError("LEF has no SIZE")
+    width, height = float(size.group(1)), float(size.group(2))
     found = {}
     for match in re.finditer(r"^  PIN (\S+)\n(.*?)\n  END \1$", text, re.S | re.M):
         rects = re.findall(r"\bRECT\s+(\S+) (\S+) (\S+) (\S+) ;", match.group(2))
-        if len(rects) == 1 and float(rects[0][1]) == 0:
-            found[match.group(1)] = float(rects[0][0])
+        if len(rects) != 1:
+            continue
+        x1, y1, x2, y2 = (float(value) for value in rects[0])
+        if y1 == 0:
+            found[match.group(1)] = ("south", x1)
+        elif x1 == 0:
+            found[match.group(1)] = ("west", y1)
+        elif abs(x2 - width) < 1e-6:
+            found[match.group(1)] = ("east", y1)
+        elif abs(y2 - height) < 1e-6:
+            found[match.group(1)] = ("north", x1)
+    return found
+
+
+def edge_neighbours(text, name):
+    """An edge pin and the next one along its edge, each with its one RECT."""
+    found = edge_pins(text)
     if name not in found:
-        raise ValueError(f"{name} is no south edge pin with one RECT")
-    east = sorted((x, pin) for pin, x in found.items() if x > found[name])
-    if not east:
-        raise ValueError(f"no pin east of {name}")
-    return name, east[0][1]
+        raise ValueError(f"{name} is no edge pin with one RECT")
+    edge, place = found[name]
+    following = sorted((other_place, pin) for pin, (other_edge, other_place) in found.items()
+                       if other_edge == edge and other_place > place)
+    if not following:
+        raise ValueError(f"no pin follows {name} on the {edge} edge")
+    return name, following[0][1]
 
 
 def shift_pin(text, views):
-    # One M5 track of the kit is 0.048 um, a quarter of the least pin spacing, so the order along the edge is kept.
+    # One M5 or M4 track of the kit is 0.048 um, a quarter of the least pin spacing, so the order along the edge is
+    # kept.
+    edge = edge_pins(text).get("ahb_hwrite", ("", 0))[0]
     start, end = lef_pin(text, "ahb_hwrite")
-    body = substitute(text[start:end], r"\bRECT\s+(\S+) (\S+) (\S+) (\S+) ;",
-                      lambda m: f"RECT  {float(m.group(1)) + 0.048:.3f} {m.group(2)} "
-                                f"{float(m.group(3)) + 0.048:.3f} {m.group(4)} ;")
+    if edge in ("south", "north"):
+        body = substitute(text[start:end], r"\bRECT\s+(\S+) (\S+) (\S+) (\S+) ;",
+                          lambda m: f"RECT  {float(m.group(1)) + 0.048:.3f} {m.group(2)} "
+                                    f"{float(m.group(3)) + 0.048:.3f} {m.group(4)} ;")
+    else:
+        body = substitute(text[start:end], r"\bRECT\s+(\S+) (\S+) (\S+) (\S+) ;",
+                          lambda m: f"RECT  {m.group(1)} {float(m.group(2)) + 0.048:.3f} "
+                                    f"{m.group(3)} {float(m.group(4)) + 0.048:.3f} ;")
     return text[:start] + body + text[end:]
 
 
 def swap_pins(text, views):
-    spans = [lef_pin(text, name) for name in south_neighbours(text, "ahb_hwrite")]
+    spans = [lef_pin(text, name) for name in edge_neighbours(text, "ahb_hwrite")]
     rects = [re.search(r"\bRECT\s[^;]*;", text[start:end]).group(0) for start, end in spans]
     for (start, end), old, new in sorted(zip(spans, rects, reversed(rects)), reverse=True):
         text = text[:start] + text[start:end].replace(old, new) + text[end:]
