@@ -756,6 +756,10 @@ release 1.1 (``doc/pins_1.1.tsv``, generated from that LEF by
 floorplanned netlist of run 15, against 46% at RTL freeze. The views check compares
 the LEF of every build with the same table and fails on any difference.
 
+This section describes the wide part (``flow/parts/mlse_1g.toml``). The tall
+part of release 3.0 has its own core, SRAM places and pin plan, given in Tall
+outline.
+
 Power and area recovery
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1031,6 +1035,9 @@ Liberty power plus the 1.5 mW that the limits add, and the drop is judged at the
 SS corner (0.63 V), where every target holds. The limit is 3% of the supply on each rail; the block is the only level
 of the hierarchy, so the whole limit is its own.
 
+In the tall part the M9 straps stop at the core's north and south edges, and
+the bump array is aligned to the slot's lower-left corner (see Tall outline).
+
 Speed grade
 -----------
 
@@ -1203,6 +1210,256 @@ and the fixes are folded in below.
   release 1.1; no macro moved.
 
 The results are in ``runs/014_speed_grade.rst``.
+
+Tall outline
+------------
+
+Release 3.0 is a second part of the 1 GHz grade for lanes whose DSP stacks each
+lane's fourteen detectors in one column of abutted slots between the equalizer
+(west) and the FEC (east). The register bus, test access, clocks and resets of
+the column run in a channel between the column and the FEC. A slot is 137.70 um
+wide and 206.55 um tall, the area of the wide part turned on its side. The part
+has the function, clocks, port budgets and RTL of release 2.0; what differs by
+outline is set in ``flow/parts/mlse_1g_tall.toml``, and the wide part of release
+2.0 stays in ``flow/parts/mlse_1g.toml``. ``make PART=mlse_1g_tall`` builds the
+tall part in ``build/mlse_tall``; the wide part builds in ``build/mlse`` and must
+give the DEF of its release run again.
+
+Outline and SRAMs
+~~~~~~~~~~~~~~~~~
+
+The core is 749 rows of 2,470 sites (133.38 x 202.23 um, 26,973 um2) with 2.16 um
+(8 rows, 45 M4 pitches) inside every edge of the die. The floorplanned netlist
+of release 2.0 fills 44.15% of it, against 44.63% of the wide part's core,
+which is 288 um2 smaller. The margin keeps every shape of the block at least
+1.79 um from the north and south edges, where copies abut (the closest are the
+M7 to M9 straps' ends at 204.76 um).
+
+The data still flows from west to east, but across 133 um where the wide part
+had 200 um, and the units and buses spread over 202 um of height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - place
+     - orientation
+     - pins face
+   * - IB0, IB1
+     - west edge, abutted, IB1's lower edge 16 um above the middle
+     - MY
+     - east
+   * - IB2, IB3
+     - west edge, abutted, IB2's upper edge 16 um below the middle
+     - MY
+     - east
+   * - SB0
+     - north-east corner
+     - R0
+     - west
+   * - SB1
+     - south-east corner
+     - R0
+     - west
+   * - OB
+     - east edge, middle
+     - R0
+     - west
+
+The input banks form one column at the west edge, with the west ports and the
+input stage in the 32 um gap at its middle. Every bank faces east, so its
+pins open onto the input stage beside the gap as well as onto the scatter and
+the units. The back-to-back pairs of the wide part would put two banks against
+the west edge with their pins in a pocket, 100 um away from the west ports in
+this outline. The stacked banks touch, so that no rows lie between them beyond
+the spare grid's reach. SB0, SB1 and OB keep their places of release 2.0 at the
+east edge.
+
+The spare grid has 6 columns and 9 rows, 22.23 x 22.47 um. Seven grid points
+fall on SRAMs (``c0r2``, ``c0r3``, ``c0r5``, ``c0r6`` on the input banks,
+``c5r0``, ``c5r4``, ``c5r8`` on SB1, OB and SB0), which leaves 47 clusters,
+1,128 spares.
+
+Pin plan
+~~~~~~~~
+
+The north and south edges carry no pins. Every signal pin is on M4, 0.084 um
+deep and 0.024 um wide, on an M4 track, in groups whose ports keep the order that
+the pin table of release 1.1 gives them along their edge (``doc/pins_1.1.tsv``,
+by edge and index). The pins of each group go from south to north in that
+order, so the south edge's pins of release 1.1, counted from west to east,
+stand on the east edge counted from south to north. The floorplan check holds
+every pin to the plan of the part file (group, order and place to 1 nm), and the
+part's pin table, ``doc/pins_tall.tsv``, written from the LEF of the release
+build by ``scripts/pin_table``, holds every later LEF to the released one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - first pin (um from the south edge)
+     - pitch
+     - reason
+   * - ``west_*`` (63)
+     - west
+     - 91.37, to 115.18
+     - 0.384 um (8 tracks)
+     - centred on the middle, between the input banks
+   * - ``ahb_*``, ``hclk``, ``hresetn`` (84)
+     - east
+     - 38.2, to 86.0
+     - 0.576 um (12 tracks)
+     - between SB1 and OB, where the register block sits
+   * - ``east_*`` (13)
+     - east
+     - 116.0, to 120.6
+     - 0.384 um
+     - just north of OB, as in the wide part
+   * - ``clk``
+     - east
+     - 121.6
+     - alone
+     - 18.3 um above the middle, just north of the ``east_*`` group
+   * - ``rst_n``, ``scan_*`` (18)
+     - east
+     - 123.4, to 133.2
+     - 0.576 um
+     - north of ``clk``, clear of SB0
+
+The east edge carries 116 pins over 95 um, against 103 pins over 118 um on the
+south edge of the wide part. The channel's buses enter between the survivor
+banks, which block M1 to M4 at the edge.
+
+Power grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has the straps of release 2.0. The M9 straps stop at the core's north
+and south edges instead of running to the die's, so that no strap meets the
+copy above or below it; M8 runs to the west and east edges as before.
+``rules/abutment.drc`` checks the abutment on the GDS: no shape beyond the north
+or south edge, none within half its layer's largest spacing of either edge, and
+none closer than that spacing to a shape of the copy above. Sign-off's drc runs
+it on the tall part, and ``make abutment-cases`` shows it failing on copies with
+a shape moved onto or across the edge.
+
+The feed points come from the lane's bump array, a 50 um grid per rail aligned
+to the slot's lower-left corner: a VDD bump on the corner and VSS bumps offset
+by (25, 25) um. Each point is on the nearest M9 strap of its net, which gives
+15 VDD and 12 VSS points (``scripts/feed_points``, whose ``bump_origin`` the part
+file sets), against 12 and 12 in the wide part, whose array is centred on the
+die. A bump off every strap of its net is modelled on the nearest point of the
+nearest one, as in release 2.0: the VDD bumps of the west edge (x = 0) feed
+the straps at x = 6.86 um, and those of the south and north rows the straps'
+ends at 2.151 um and within the core. The array is aligned to each slot, as
+the lane places it. A lane whose array were aligned to the column instead would
+shift it by a multiple of 6.55 um from slot to slot, since 206.55 um is not a
+multiple of 50 um; that case was not analysed.
+
+Clock
+~~~~~
+
+``clk`` enters on the east edge beside OB and the tree keeps the method of
+release 2.0: SLVT buffers, a skew bound of 20 ps, each unit's block-start flag
+on a buffer of its own 20 ps ahead of its unit's add-compare-select registers,
+each SRAM on a buffer of its own at the tree level nearest 40 ps ahead of the
+mean, and no synthesis gate on the units' tables. The clock stage derives
+every lead on this part's own tree, and hold is repaired on its own global
+routes with the margin of release 2.0, which the endpoint comparison of the
+routing stage checks again on this build.
+
+Baseline
+~~~~~~~~
+
+Run 39 built the tall part with the flow of release 2.0 and this floorplan.
+Figures on the global routes are before repair there (``make grt-report``),
+figures after routing by the router's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (wide, run 38)
+     - run 39 (tall)
+   * - worst 100 setup paths at SS on the global routes
+     - 100 add-compare-select loop, worst +13.9 ps
+     - 78 add-compare-select loop, 22 block-start flag into it, worst +18.8 ps
+   * - setup and hold after routing
+     - +28.3 ps at SS, +12.5 ps at FF
+     - +25.2 ps at SS, +12.4 ps at FF
+   * - global routes
+     - no overflow (155 tracks short on the first routes), 14.10% of tracks,
+       tightest gcell 89%
+     - no overflow (9 tracks short on the first routes), 13.75% of tracks,
+       tightest gcell 102% at (85.5, 90.1) um
+   * - routed wire, signal nets
+     - 389,925 um
+     - 378,447 um (-2.9%)
+   * - scatter, survivor and gather buses, routed
+     - 26,361 um, 5,873 um, 3,114 um
+     - 29,586 um (+12%), 5,323 um (-9%), 3,477 um (+12%)
+   * - ``clk`` insertion at SS, mean
+     - 242.7 ps
+     - 262.7 ps (latest register 270.3 ps), 1,417 tree cells against 1,186
+   * - hold buffers: functional, SRAM inputs, scan hops
+     - 595, 39, 375
+     - 493, 303, 529
+   * - SLVT share
+     - 21.74%
+     - 21.24%
+   * - setup and hold at sign-off
+     - +36.1 ps at SS, +12.2 ps at FF
+     - +32.1 ps at SS, +10.6 ps at FF (into IB0's ``wd_in[50]``)
+   * - power by group: clock tree buffers, setup repair, units' logic
+     - 4.193 mW, 2.890 mW, 11.765 mW
+     - 4.857 mW, 3.010 mW, 11.479 mW
+   * - IR drop at SS, VSS and VDD
+     - 2.12%, 1.92%
+     - 1.70%, 1.87% (15 VDD and 12 VSS points)
+   * - power on the workload at SS
+     - 59.02 mW
+     - 59.52 mW, over the goal of 59.5 mW
+
+``make bus-report`` counts the bus nets from their source registers through
+the logic to the first register of the far end: from ``u_scatter`` to the
+units, from each unit's ``sv_*`` registers to the traceback, and from the
+traceback's ``ob_*`` registers to the output reorder. The scatter grows because
+the units spread over the taller core; the survivor buses shrink because every
+unit is closer to the east edge.
+
+Plan and fixes
+~~~~~~~~~~~~~~
+
+The baseline meets every target but power, which is 0.02 mW over its goal,
+and its hold slack at sign-off is 0.6 ps above the goal. Each fix below acts on
+a cause that run 39 showed.
+
+* Power. The clock tree costs 0.66 mW more than in the wide part: the builder
+  made a tree of 13 levels with 1,330 buffers for ``clk`` against 9 levels and
+  1,095 buffers, with about 100 small buffers in an extra level of the trunk
+  (0.36 mW against 0.12 mW) and 168 ungated leaves against 104. Moving ``clk``
+  to the middle of the east edge gave a tree of 8 levels but as many buffers
+  (run 41, 0.03 mW less). The tall part therefore prices power in the clock
+  tree stage: the tree is built with a vectorless power estimate, and the
+  repairs from there on weigh 1% of power as 1% of area
+  (``set_opt_config -area_per_power 1``), which takes SLVT cells off paths
+  with slack. The wide part keeps its flow. Pricing power from placement on
+  (runs 42 and 44) saved more but lost 14 ps of setup, and repairing that
+  without pricing took SLVT to 34% of the cells (run 45).
+* Hold. The worst hold end at FF is an input of IB0, 1.8 ps worse at sign-off
+  than by the router's extraction. The endpoint comparison of this build puts
+  the 1% worst ends within 30 ps at -2.37 ps from the global routes to the
+  routed wires (``scripts/margin_compare``), within the repair margin of
+  12 ps, so the margin stays.
+* SRAM clocks. The input banks at the west edge sit where the levels of the
+  tree near them arrive only 12 to 29 ps ahead of the mean at FF, and their
+  inputs take 303 hold buffers (IB3 158, IB2 80, IB0 49) against 39 in the
+  wide part. A lead target of 70 ps in place of 40 ps chose the same levels
+  (run 40), since the tree offers no earlier level near them. The count stays
+  under the 1,000 of the functional target and is kept apart.
+* The pin plan, the SRAM places, the grid and the spare grid stay as in
+  run 39.
+
 
 Latency
 -------
