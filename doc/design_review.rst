@@ -33,6 +33,11 @@ sections) against the requirements alone, after the baseline (run 26) and
 before the closure runs. Runs 27 to 36 are the builds that tried the fixes
 (``runs/014_speed_grade.rst``), and the release run gives the figures that
 cover each row.
+Rows R56 to R65 come from a review of the release 3.0 plan (the Tall outline
+section of the specification) against the requirements alone, after the
+baseline of the tall part (run 39) and the power trials (runs 40 to 46), and
+before the candidate (run 47) and the release run (run 48)
+(``runs/015_tall_outline.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -658,4 +663,110 @@ cover each row.
        941 ps, not about 860 ps.
      - minor
      - The timing budget gives the corrected ranges.
+     - The text.
+   * - R56
+     - Feed points. The VDD bumps on the west edge (x = 0) and on the south
+       row (y = 0) touch no strap and are modelled on the nearest strap point,
+       and only the slot-aligned array is analysed. If the lane's array were
+       aligned to the column, slot k would see it shifted by 6.55k um (mod
+       50), and slot 8 would have no VDD row in its south 47 um.
+     - serious
+     - The specification states the model (nearest strap point of the
+       bump's net, as in release 2.0) and that the array is aligned to each
+       slot, as the lane places it. The column-aligned case is listed open in
+       the integration notes; no IR run covers it.
+     - Sign-off's ir at the slot-aligned array (run 48). The shifted array:
+       not run.
+   * - R57
+     - The power fix was not measured when the plan was written, and pricing
+       power mostly trades SLVT leakage and size, while the excess sits in
+       the clock tree (+0.66 mW, 13 levels against 9).
+     - serious
+     - Measured (run 47): 59.117 mW on the workload at SS, 0.38 mW under the
+       goal, setup +25.3 ps and hold +11.2 ps at sign-off. The saving is in
+       the units' logic (-0.77 mW) against more repair cells (+0.39 mW); the
+       tree is unchanged. Moving ``clk`` (run 41) and pricing from placement on
+       (runs 42, 44, 45) are recorded with their figures; no tree structure of
+       the wide part's depth was reached.
+     - Sign-off's power and goals (run 48), ``scripts/power_breakdown`` by
+       group.
+   * - R58
+     - Hold margin. Sign-off read hold 1.8 ps worse than the router's
+       extraction at IB0's inputs (+10.6 against +12.4 ps), and the endpoint
+       comparison covers only the step from global routes to routed wires.
+     - serious
+     - The comparison was made again on this part's build: the 1% worst hold
+       ends within 30 ps lose 2.37 ps from global routes to routed wires, inside
+       the margin of 12 ps. The step from the router's extraction to sign-off is
+       stated from the worst end at each run (run 47: +12.1 by the router, +11.2
+       ps at sign-off); the margin stays.
+     - ``scripts/margin_compare`` on the release build's endpoint files, and
+       sign-off's hold at FF against the goal of +10 ps (run 48).
+   * - R59
+     - The global-route figure "tightest gcell 102%" with "no overflow" reads
+       as a contradiction, and the spot at OB's south-west corner has no fix.
+     - minor
+     - The figure is the router's share of what detailed routing can fill in
+       the fullest gcell, not an overflow; the global routes have no overflow
+       and detailed routing ends with no marker.
+     - The routing stage's congestion report and marker count, sign-off's
+       routing and drc (run 48).
+   * - R60
+     - Bus lengths are given as totals, which hide the longest bits, and the
+       block-start flags' leads on this tree are not reported.
+     - minor
+     - ``make bus-report`` also gives each bus's longest net (156.2 um for the
+       scatter and survivor buses, 82.2 um for the gather bus in run 47). The
+       clock stage prints each flag's lead on this tree (15.1 to 29.0 ps ahead of
+       its unit's add-compare-select registers at SS in run 47).
+     - The release run's bus report and clock stage log.
+   * - R61
+     - The abutment rule's cases move shapes only onto or across the edge, so a
+       shape inside the half-spacing band is not shown to fail; the SRAMs have
+       no layout; M8 runs to the west and east edges.
+     - serious
+     - ``make abutment-cases`` also moves a shape to 0.9 of half its spacing
+       below the north edge, which must fail, and to 1.1 of it, which must pass.
+       The SRAMs' outlines lie inside the core, at least 2.16 um from the north
+       and south edges (floorplan check). The integration notes state that M8
+       reaches the west and east edges. Front-end layers and the kit's deck on
+       two stacked copies are not checked.
+     - ``make abutment-cases`` and sign-off's drc with the own rule (run 48).
+   * - R62
+     - The pin table is written from the LEF that it later checks, so it shows
+       only that builds repeat, and the direction in which the south edge's
+       order of release 1.1 lands on the east edge is not stated.
+     - serious
+     - The floorplan check holds every pin to the part file's plan (group, order
+       from the table of release 1.1, place to 1 nm, edge and layer), apart from
+       any LEF; the specification states that the order runs from south to
+       north. A bad copy with two AHB pins swapped must fail it.
+     - ``check_floorplan`` pin order and ``make check-cases`` (run 48, CI).
+   * - R63
+     - The baseline claims every target met but gives no cell area, spare
+       share and reach, port-register arrivals or IR limit, and the
+       utilization is compared with an older netlist's.
+     - minor
+     - The baseline table gives them (cell area 10,120 um2, 1.73% spares with
+       the farthest row point 19.17 um from a cluster, port skew 9.6 ps, IR
+       within 3%), and the utilization is compared on the same netlist
+       (44.15% against 44.63%).
+     - The specification's baseline table; the release run's figures.
+   * - R64
+     - Power pricing is a flow setting, not outline data, so the part file
+       makes the shared stages differ by part.
+     - serious
+     - The setting sits in the part file with its cause, the tall outline's
+       deeper tree. Applying it to the wide part would change the layout of
+       release 2.0 and need it signed off again; that is left open.
+     - ``make signoff`` checks the wide part's DEF against run 38's (run 48).
+   * - R65
+     - Figures disagree: ``clk`` is called "beside OB" at 121.6 um, which is
+       north of the east group; 1,417 tree cells against 1,330 buffers; the
+       SRAM hold buffers by bank do not add up to 303.
+     - minor
+     - The text gives ``clk`` 18.3 um above the middle, north of the
+       ``east_*`` group; 1,417 cells are the 1,330 buffers of ``clk``, 74 of
+       ``hclk`` and 13 buffers of the SRAMs and flags; the 303 are IB3 158,
+       IB2 80, IB0 49, OB 13 and SB0 3.
      - The text.

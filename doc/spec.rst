@@ -1298,32 +1298,32 @@ build by ``scripts/pin_table``, holds every later LEF to the released one.
 
    * - ports
      - edge
-     - first pin (um from the south edge)
+     - pin centres (um from the south edge)
      - pitch
      - reason
    * - ``west_*`` (63)
      - west
-     - 91.37, to 115.18
+     - 91.356 to 115.164
      - 0.384 um (8 tracks)
      - centred on the middle, between the input banks
    * - ``ahb_*``, ``hclk``, ``hresetn`` (84)
      - east
-     - 38.2, to 86.0
+     - 38.220 to 86.028
      - 0.576 um (12 tracks)
      - between SB1 and OB, where the register block sits
    * - ``east_*`` (13)
      - east
-     - 116.0, to 120.6
+     - 115.980 to 120.588
      - 0.384 um
      - just north of OB, as in the wide part
    * - ``clk``
      - east
-     - 121.6
+     - 121.596
      - alone
      - 18.3 um above the middle, just north of the ``east_*`` group
-   * - ``rst_n``, ``scan_*`` (18)
+   * - ``scan_*``, ``rst_n`` (18)
      - east
-     - 123.4, to 133.2
+     - 123.420 to 133.212
      - 0.576 um
      - north of ``clk``, clear of SB0
 
@@ -1413,6 +1413,18 @@ figures after routing by the router's extraction.
    * - power by group: clock tree buffers, setup repair, units' logic
      - 4.193 mW, 2.890 mW, 11.765 mW
      - 4.857 mW, 3.010 mW, 11.479 mW
+   * - cell area, spares included (goal 10,680 um2)
+     - 10,081.6 um2
+     - 10,120 um2
+   * - spare cells, farthest row point from a cluster
+     - 1,200 (1.77%), 18.97 um
+     - 1,128 (1.73%), 19.17 um
+   * - port registers from the mean arrival (limit 30 ps)
+     - 17.8 ps
+     - 9.6 ps
+   * - ``clk`` at SS, gated and free leaves (router's extraction)
+     - 242.1 ps and 249.6 ps
+     - 262.6 ps and 263.2 ps
    * - IR drop at SS, VSS and VDD
      - 2.12%, 1.92%
      - 1.70%, 1.87% (15 VDD and 12 VSS points)
@@ -1432,34 +1444,40 @@ Plan and fixes
 
 The baseline meets every target but power, which is 0.02 mW over its goal,
 and its hold slack at sign-off is 0.6 ps above the goal. Each fix below acts on
-a cause that run 39 showed.
+a cause that run 39 showed; rows R56 to R65 of :doc:`design_review` are the
+faults that a review of this plan found.
 
 * Power. The clock tree costs 0.66 mW more than in the wide part: the builder
   made a tree of 13 levels with 1,330 buffers for ``clk`` against 9 levels and
   1,095 buffers, with about 100 small buffers in an extra level of the trunk
   (0.36 mW against 0.12 mW) and 168 ungated leaves against 104. Moving ``clk``
   to the middle of the east edge gave a tree of 8 levels but as many buffers
-  (run 41, 0.03 mW less). The tall part therefore prices power in the clock
-  tree stage: the tree is built with a vectorless power estimate, and the
-  repairs from there on weigh 1% of power as 1% of area
-  (``set_opt_config -area_per_power 1``), which takes SLVT cells off paths
-  with slack. The wide part keeps its flow. Pricing power from placement on
-  (runs 42 and 44) saved more but lost 14 ps of setup, and repairing that
-  without pricing took SLVT to 34% of the cells (run 45).
+  (run 41, 0.03 mW less by the router's estimate). The tall part therefore
+  prices power from its clock tree stage on (``clock.price_power`` in the part
+  file): the tree is built with a vectorless power estimate, and the repairs
+  from there on weigh 1% of power as 1% of area (``set_opt_config
+  -area_per_power 1``, which the database keeps for the routing stage). The
+  tree came out the same; the repairs took 0.77 mW out of the units' logic and
+  spent 0.39 mW on more repair cells, which gave 59.117 mW, 0.38 mW under the
+  goal, with setup +25.3 ps and hold +11.2 ps at sign-off (run 47). Pricing
+  power from placement on, or in the tree stage with the estimate kept on
+  (runs 42, 44 and 46), lost 14 to 17 ps of setup against run 39, and
+  repairing that without the price took SLVT to 34% of the cells (run 45). The
+  wide part keeps its flow (R64).
 * Hold. The worst hold end at FF is an input of IB0, 1.8 ps worse at sign-off
-  than by the router's extraction. The endpoint comparison of this build puts
-  the 1% worst ends within 30 ps at -2.37 ps from the global routes to the
-  routed wires (``scripts/margin_compare``), within the repair margin of
-  12 ps, so the margin stays.
+  than by the router's extraction in run 39 and 0.9 ps in run 47. The endpoint
+  comparison of this part's build puts the 1% worst ends within 30 ps at
+  -2.37 ps from the global routes to the routed wires
+  (``scripts/margin_compare``), within the repair margin of 12 ps, so the
+  margin stays (R58).
 * SRAM clocks. The input banks at the west edge sit where the levels of the
   tree near them arrive only 12 to 29 ps ahead of the mean at FF, and their
-  inputs take 303 hold buffers (IB3 158, IB2 80, IB0 49) against 39 in the
-  wide part. A lead target of 70 ps in place of 40 ps chose the same levels
-  (run 40), since the tree offers no earlier level near them. The count stays
-  under the 1,000 of the functional target and is kept apart.
+  inputs take 303 hold buffers (IB3 158, IB2 80, IB0 49, OB 13, SB0 3) against
+  39 in the wide part. A lead target of 70 ps in place of 40 ps chose the same
+  levels (run 40), since the stage tries only the levels above each SRAM's
+  nearest leaf. The count is kept apart from the functional target.
 * The pin plan, the SRAM places, the grid and the spare grid stay as in
-  run 39.
-
+  run 39; ``clk`` stays 18.3 um above the middle.
 
 Latency
 -------
