@@ -36,7 +36,7 @@ cover each row.
 Rows R56 to R65 come from a review of the release 3.0 plan (the Tall outline
 section of the specification) against the requirements alone, after the
 baseline of the tall part (run 39) and the power trials (runs 40 to 46), and
-before the candidate (run 47) and the release run (run 48)
+before the candidate (run 47) and the release run (run 49)
 (``runs/015_tall_outline.rst``).
 
 .. list-table::
@@ -675,7 +675,7 @@ before the candidate (run 47) and the release run (run 48)
        bump's net, as in release 2.0) and that the array is aligned to each
        slot, as the lane places it. The column-aligned case is listed open in
        the integration notes; no IR run covers it.
-     - Sign-off's ir at the slot-aligned array (run 48). The shifted array:
+     - Sign-off's ir at the slot-aligned array (run 49). The shifted array:
        not run.
    * - R57
      - The power fix was not measured when the plan was written, and pricing
@@ -687,8 +687,9 @@ before the candidate (run 47) and the release run (run 48)
        the units' logic (-0.77 mW) against more repair cells (+0.39 mW); the
        tree is unchanged. Moving ``clk`` (run 41) and pricing from placement on
        (runs 42, 44, 45) are recorded with their figures; no tree structure of
-       the wide part's depth was reached.
-     - Sign-off's power and goals (run 48), ``scripts/power_breakdown`` by
+       the wide part's depth was reached. The release layout (run 49), with
+       the input banks apart, reads 58.887 mW, its tree 11 levels deep.
+     - Sign-off's power and goals (run 49), ``scripts/power_breakdown`` by
        group.
    * - R58
      - Hold margin. Sign-off read hold 1.8 ps worse than the router's
@@ -701,7 +702,7 @@ before the candidate (run 47) and the release run (run 48)
        stated from the worst end at each run (run 47: +12.1 by the router, +11.2
        ps at sign-off); the margin stays.
      - ``scripts/margin_compare`` on the release build's endpoint files, and
-       sign-off's hold at FF against the goal of +10 ps (run 48).
+       sign-off's hold at FF against the goal of +10 ps (run 49).
    * - R59
      - The global-route figure "tightest gcell 102%" with "no overflow" reads
        as a contradiction, and the spot at OB's south-west corner has no fix.
@@ -710,7 +711,7 @@ before the candidate (run 47) and the release run (run 48)
        the fullest gcell, not an overflow; the global routes have no overflow
        and detailed routing ends with no marker.
      - The routing stage's congestion report and marker count, sign-off's
-       routing and drc (run 48).
+       routing and drc (run 49).
    * - R60
      - Bus lengths are given as totals, which hide the longest bits, and the
        block-start flags' leads on this tree are not reported.
@@ -731,7 +732,7 @@ before the candidate (run 47) and the release run (run 48)
        and south edges (floorplan check). The integration notes state that M8
        reaches the west and east edges. Front-end layers and the kit's deck on
        two stacked copies are not checked.
-     - ``make abutment-cases`` and sign-off's drc with the own rule (run 48).
+     - ``make abutment-cases`` and sign-off's drc with the own rule (run 49).
    * - R62
      - The pin table is written from the LEF that it later checks, so it shows
        only that builds repeat, and the direction in which the south edge's
@@ -741,7 +742,7 @@ before the candidate (run 47) and the release run (run 48)
        from the table of release 1.1, place to 1 nm, edge and layer), apart from
        any LEF; the specification states that the order runs from south to
        north. A bad copy with two AHB pins swapped must fail it.
-     - ``check_floorplan`` pin order and ``make check-cases`` (run 48, CI).
+     - ``check_floorplan`` pin order and ``make check-cases`` (run 49, CI).
    * - R63
      - The baseline claims every target met but gives no cell area, spare
        share and reach, port-register arrivals or IR limit, and the
@@ -759,7 +760,7 @@ before the candidate (run 47) and the release run (run 48)
      - The setting sits in the part file with its cause, the tall outline's
        deeper tree. Applying it to the wide part would change the layout of
        release 2.0 and need it signed off again; that is left open.
-     - ``make signoff`` checks the wide part's DEF against run 38's (run 48).
+     - ``make signoff`` checks the wide part's DEF against run 38's (run 49).
    * - R65
      - Figures disagree: ``clk`` is called "beside OB" at 121.6 um, which is
        north of the east group; 1,417 tree cells against 1,330 buffers; the

@@ -15,6 +15,93 @@ that run 7 did not measure say where they come from. The kit's SRAM has a
 timing view for the typical corner only and an empty layout. Every figure that
 rests on them is marked as an estimate.
 
+Release 3.0, the tall part
+--------------------------
+
+Release 3.0 is the 1 GHz grade of release 2.0 in a slot for a column: each lane
+stacks its 14 copies in one column between the equalizer (west) and the FEC
+(east), abutted north to south with the same orientation, and runs the register
+bus, test access, clocks and resets in a channel between the column and the
+FEC. The function, register map, clocks and port budgets are those of release
+2.0. Figures are those of run 49, the release run, unless a line says
+otherwise. Take the hand-off views from ``build/mlse_tall/views``; the wide part
+of release 2.0 builds at the same head in ``build/mlse`` (``make PART=mlse_1g``).
+
+What the lane needs for the tall part:
+
+* Outline: 137.70 um wide and 206.55 um tall, with the core 2.16 um inside
+  every edge. The LEF obstructs the whole outline, as before. ``doc/pins_tall.tsv``
+  is the pin table of the release LEF, which the views check holds every
+  build to.
+* Pins: none on the north and south edges. The 63 ``west_*`` pins are on the
+  west edge, their centres from 91.356 to 115.164 um, 0.384 um apart. On the
+  east edge, from south to north: ``ahb_*`` with ``hclk`` and ``hresetn`` from
+  38.220 to 86.028 um (0.576 um apart), ``east_*`` from 115.980 to 120.588 um
+  (0.384 um), ``clk`` at 121.596 um, and ``scan_*`` with ``rst_n`` from 123.420
+  to 133.212 um (0.576 um).
+  Every pin is on M4, 0.024 um wide and 0.084 um deep, centred on an M4 track,
+  and each interface keeps the order of its bits of release 1.1: the south
+  edge's order from west to east becomes the east edge's from south to north.
+  SB1, OB and SB0 stand at the east edge and block M1 to M4 there from 2.160 to
+  23.760 um, 92.448 to 114.048 um and 182.784 to 204.384 um; the channel
+  reaches the pins between them.
+* Abutment: every shape of the block lies at least 1.79 um inside the north
+  and south edges (the closest are the ends of the M7, M8 and M9 straps), so
+  copies abut without a gap. ``rules/abutment.drc``, which sign-off's drc runs
+  on the tall part, checks every metal and via layer against half its largest
+  spacing at each edge and against the copy above. It does not check the front
+  end layers, which stay in the rows, 2.16 um inside. The M8 straps run to the
+  west and east edges, as in release 2.0, so the equalizer's and the channel's
+  metal must keep their spacing from the block's west and east edges on M8.
+* Clock: ``clk`` enters on the east edge. Balance the lane's clock to the
+  insertion below. The block-start flags stand 11 to 24 ps and the SRAMs 36 to
+  61 ps ahead of the mean at SS by design.
+* Port budgets: as release 2.0 (west 650 ps, east 450 ps, AHB 2.0 ns outside,
+  0 ps for hold, from the mean register arrival).
+* Feed points: the lane's bump array, a 50 um grid per rail with a VDD bump on
+  the slot's lower-left corner and the VSS grid offset by (25, 25) um, 15 VDD
+  and 12 VSS points on the M9 straps (``scripts/feed_points --part
+  flow/parts/mlse_1g_tall.toml``). The drop was judged with the array aligned
+  to each slot. If the array is aligned to the column instead, it shifts by a
+  multiple of 6.55 um from slot to slot; that case was not analysed.
+* Scan: seven ``clk`` chains of 1,581 or 1,582 flops (chains 0, 2 and 4
+  inverted) and the ``hclk`` chain of 453 flops, inverted at ``scan_out[7]``.
+  The order of the flops differs from release 2.0, so test patterns must be
+  generated from this netlist.
+* Power: one copy takes 58.89 mW on the workload at SS, and a column of 14
+  copies 824.4 mW. The seven SRAMs' estimate is 30.32 mW of it. The static
+  drop inside the block is VSS 1.69%, VDD 1.85% at SS at SS with the slot's feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean register arrival (router's extraction)
+     - sign-off's mean
+     - release 2.0 mean
+   * - ``clk``
+     - SS
+     - 263.0 ps
+     - 261.8 ps
+     - 242.7 ps
+   * - ``clk``
+     - FF
+     - 165.9 ps
+     - 165.5 ps
+     - 148.0 ps
+   * - ``hclk``
+     - SS
+     - 171.1 ps
+     - 170.3 ps
+     - 163.4 ps
+   * - ``hclk``
+     - FF
+     - 96.9 ps
+     - 96.5 ps
+     - 92.9 ps
+
+
 Release 2.0, the 1 GHz grade
 ----------------------------
 

@@ -10,16 +10,27 @@ signed it off.
 
    * - release
      - grade
+     - outline (um)
      - commit
      - sign-off configuration
      - rebuild from a checkout of the commit
+   * - 3.0
+     - 1 GHz
+     - 137.70 x 206.55
+     - ``a810ccd``
+     - ``signoff/mlse_1g_tall.toml``
+     - ``make signoff`` (both parts; the tall part's views in
+       ``build/mlse_tall/views``)
    * - 2.0
      - 1 GHz
+     - 206.55 x 137.70
      - ``9948df3``
      - ``signoff/mlse_1g.toml``
-     - ``make signoff`` (views in ``build/mlse/views``)
+     - ``make signoff`` (views in ``build/mlse/views``); at release 3.0,
+       ``make PART=mlse_1g finish views``
    * - 1.3
      - 900 MHz
+     - 206.55 x 137.70
      - ``22b89a0``
      - ``signoff/mlse_eco2.toml`` (the base with ``signoff/mlse.toml``)
      - ``make signoff`` builds and signs off the 1.2 base, then the ECO;
@@ -27,11 +38,13 @@ signed it off.
        (``build/eco2/views``)
    * - 1.2
      - 900 MHz
+     - 206.55 x 137.70
      - ``9dc5aa2``
      - ``signoff/mlse.toml``
      - ``make signoff`` (views in ``build/mlse/views``)
    * - 1.1
      - 900 MHz
+     - 206.55 x 137.70
      - ``d64c420``
      - ``signoff/mlse_eco1.toml``
      - ``make signoff`` builds 1.0 and then the ECO; ``make
@@ -39,6 +52,7 @@ signed it off.
        (``build/eco1/views``)
    * - 1.0
      - 900 MHz
+     - 206.55 x 137.70
      - ``df05afd``
      - ``signoff/mlse.toml``
      - ``make signoff`` (views in ``build/mlse/views``)
@@ -49,6 +63,26 @@ from an older commit's, so with the current lock an older release rebuilds in
 full and passes every check but the lock. The 1.1 views were rebuilt this way
 from a clean checkout of ``d64c420`` on the day of release 1.2, and their LEF
 is the source of ``doc/pins_1.1.tsv``.
+
+Release 3.0
+-----------
+
+Release 3.0 of IRURTZUN-MLSE is commit ``a810ccd``, the 1 GHz grade in a
+tall outline, 137.70 um wide and 206.55 um tall, for a column of abutted slots.
+It has the function, clocks, port budgets and RTL of release 2.0, with a
+floorplan, pin plan, power grid and spare grid drawn for the new aspect. Its
+limits are ``signoff/mlse_1g_tall.limits.toml`` (locked) and its goals are in
+``signoff/mlse_1g_tall.toml``. Run 48 built it from a clean checkout of
+``1fa6ac2``, whose build inputs it shares, with ``make signoff THREADS=8
+SIGNOFF_ARGS=--record``: the wide part of release 2.0 gave run 38's DEF again,
+every own check of the tall part passed, and sign-off ended ``SIGNOFF PASS mlse_1g_tall: 28 passed``.
+The hand-off views of the tall part are in ``build/mlse_tall/views``, and its
+pin table is ``doc/pins_tall.tsv``. :doc:`integration` gives what the lane
+needs for it.
+
+The wide part of release 2.0 stays a product: at the head, ``make
+PART=mlse_1g`` builds it in ``build/mlse`` from ``flow/parts/mlse_1g.toml``,
+and ``make signoff`` checks its DEF against run 38's.
 
 Release 2.0
 -----------

@@ -1246,11 +1246,11 @@ had 200 um, and the units and buses spread over 202 um of height.
      - orientation
      - pins face
    * - IB0, IB1
-     - west edge, abutted, IB1's lower edge 16 um above the middle
+     - west edge, 0.432 um apart, IB1's lower edge 16 um above the middle
      - MY
      - east
    * - IB2, IB3
-     - west edge, abutted, IB2's upper edge 16 um below the middle
+     - west edge, 0.432 um apart, IB2's upper edge 16 um below the middle
      - MY
      - east
    * - SB0
@@ -1271,9 +1271,11 @@ input stage in the 32 um gap at its middle. Every bank faces east, so its
 pins open onto the input stage beside the gap as well as onto the scatter and
 the units. The back-to-back pairs of the wide part would put two banks against
 the west edge with their pins in a pocket, 100 um away from the west ports in
-this outline. The stacked banks touch, so that no rows lie between them beyond
-the spare grid's reach. SB0, SB1 and OB keep their places of release 2.0 at the
-east edge.
+this outline. The banks of each pair stand 0.432 um apart. A gap of 2.16 um
+left rows between them 31 um from the nearest spare cluster, and abutted banks
+put the lowest pin of the upper bank within M4 spacing of the lower bank's
+obstruction (run 48); 0.432 um is too narrow for a row inside the banks'
+halos. SB0, SB1 and OB keep their places of release 2.0 at the east edge.
 
 The spare grid has 6 columns and 9 rows, 22.23 x 22.47 um. Seven grid points
 fall on SRAMs (``c0r2``, ``c0r3``, ``c0r5``, ``c0r6`` on the input banks,
@@ -1464,8 +1466,10 @@ faults that a review of this plan found.
   (runs 42, 44 and 46), lost 14 to 17 ps of setup against run 39, and
   repairing that without the price took SLVT to 34% of the cells (run 45). The
   wide part keeps its flow (R64).
-* Hold. The worst hold end at FF is an input of IB0, 1.8 ps worse at sign-off
-  than by the router's extraction in run 39 and 0.9 ps in run 47. The endpoint
+* Hold. The worst hold end at FF was an input of IB0 in runs 39 and 47, 1.8 ps
+  and 0.9 ps worse at sign-off than by the router's extraction; in the release
+  layout (run 49) it is a traceback queue register into a unit's ``out_step``,
+  +11.6 ps at sign-off against +11.9 ps by the router. The endpoint
   comparison of this part's build puts the 1% worst ends within 30 ps at
   -2.37 ps from the global routes to the routed wires
   (``scripts/margin_compare``), within the repair margin of 12 ps, so the
@@ -1475,9 +1479,13 @@ faults that a review of this plan found.
   inputs take 303 hold buffers (IB3 158, IB2 80, IB0 49, OB 13, SB0 3) against
   39 in the wide part. A lead target of 70 ps in place of 40 ps chose the same
   levels (run 40), since the stage tries only the levels above each SRAM's
-  nearest leaf. The count is kept apart from the functional target.
-* The pin plan, the SRAM places, the grid and the spare grid stay as in
-  run 39; ``clk`` stays 18.3 um above the middle.
+  nearest leaf. The count is kept apart from the functional target. In the
+  release layout (run 49), with the banks of each pair 0.432 um apart, the
+  tree came out with 11 levels and 1,223 buffers for ``clk``, the SRAMs' clocks
+  19 to 35 ps ahead of the mean at FF, and their inputs took 69 hold buffers.
+* The pin plan, the grid and the spare grid stay as in run 39; ``clk`` stays
+  18.3 um above the middle. After run 48 the banks of each pair moved 0.432 um
+  apart (see Outline and SRAMs); the release layout (run 49) gives 58.887 mW, setup +27.3 ps and hold +11.6 ps at sign-off.
 
 Latency
 -------

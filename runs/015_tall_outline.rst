@@ -1,5 +1,5 @@
-Runs 39 to 48: release 3.0, the tall outline
-============================================
+Runs 39 to 49: release 3.0, the tall outline
+=============================================
 
 Release 3.0 is the 1 GHz grade of release 2.0 in a slot 137.70 um wide and
 206.55 um tall, for a column of abutted copies. The plan is the
@@ -122,7 +122,71 @@ endpoint files gives -2.37 ps for the 1% worst hold ends within 30 ps, within
 the repair margin of 12 ps. The flags' leads on this tree are 15.1 to 29.0 ps
 at SS.
 
-Run 48: release run
+Run 48: release run, failed
+---------------------------
+
+A clean checkout of d318040 with the locked limits beside it, ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` (86 minutes). The wide part gave run 38's DEF
+again and every own check of the tall part passed (the layout of run 47), but
+sign-off ended ``SIGNOFF FAIL mlse_1g_tall: 27 passed; failed: routing``:
+
+.. code-block:: text
+
+   Metal Spacing/M4: _011725_ and inst:u_scatter.u_ib1.u_ram at 18.868 140.856 um
+   Metal Spacing/M4: _011853_ and inst:u_scatter.u_ib3.u_ram at 18.868 65.688 um
+
+Each is the wire of ``rd_out[0]``, the lowest pin of the upper bank of a pair,
+within M4 spacing of the obstruction of the bank below it, which touched it.
+The router's own check had found no marker. Every other check passed, with
+power 59.117 mW, setup +25.3 ps, hold +11.2 ps and cell area 10,136 um2. Its
+record in ``runs/signoff.csv`` was not kept.
+
+Run 49: release run
 -------------------
 
-See the README's Release 3.0 section, which gives its verdict and figures.
+Commit 1fa6ac2 puts the banks of each pair 0.432 um apart, too little for a
+row. Its layout, built first in the working folder, passed sign-off's routing
+check alone (``--only routing``, 322 s) before the release run started: a clean
+checkout of 1fa6ac2 with the locked limits beside it, ``make signoff THREADS=8
+SIGNOFF_ARGS=--record``. The tall part's DEF equals that of the working
+folder (sha 140a3e4e). It ended ``SIGNOFF PASS mlse_1g_tall: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`` in 80 minutes for the whole call,
+every own check passed, and the wide part's DEF was run 38's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 49
+   * - setup at SS, hold at FF (sign-off)
+     - +27.3 ps (``g_unit[0]`` decision 0 to metric 8), +11.6 ps
+       (``u_traceback0`` queue into ``g_unit[2]`` ``out_step[3]``)
+   * - power on the workload at SS
+     - 58.887 mW (clock tree 4.536, setup and design repair 2.395, units'
+       logic 11.781, SRAMs 30.316)
+   * - cell area
+     - 10,101.4 um2
+   * - IR drop at SS
+     - VSS 1.69% (10.7 mV at IB0), VDD 1.85% (11.6 mV at SB1)
+   * - ``clk`` tree
+     - 11 levels, 1,223 buffers; mean insertion 263.0 ps by the router's
+       extraction, 261.8 ps at sign-off
+   * - hold buffers (functional, SRAM inputs, scan hops)
+     - 696, 69, 534
+   * - buses (router's extraction of the routed wires)
+     - scatter 24,894 um, survivor 5,230 um, gather 3,312 um, longest net
+       147.4 um; all signal nets 377,497 um
+   * - flags' leads, SRAM clocks
+     - 11.2 to 23.5 ps ahead of their units' add-compare-select registers;
+       SRAMs 35.7 to 61.0 ps ahead of the mean at SS, 18.9 to 34.8 ps at FF
+   * - hold margin comparison (``scripts/margin_compare``)
+     - 1% worst hold ends within 30 ps: -2.42 ps from the global routes to
+       the routed wires
+   * - port registers from the mean (sign-off, worst)
+     - 7.7 ps (``hclk`` at FF)
+   * - SLVT share
+     - 18.77% (12,755 of 67,955 cells)
+   * - coverage, mutants
+     - 100% of lines, 99.68% of branches; 90% and 80%
+   * - abutment rule
+     - 0 markers in sign-off's drc; ``make abutment-cases`` 6 passed

@@ -400,3 +400,53 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 12,698
      - :doc:`014_speed_grade`
+   * - 39
+     - bba0a49 (tall part, first floorplan)
+     - to GDS; sign-off of slack, clocks, electrical, power, ir, goals and placement on a copy: power goal failed (59.52 mW)
+     - +32.1 (sign-off; +25.2 by the router's extraction)
+     - 0
+     - +10.6 (FF, sign-off)
+     - 0
+     - 0
+     - 12,738
+     - :doc:`015_tall_outline`
+   * - 40 to 46
+     - bba0a49 with trial changes (SRAM lead, ``clk`` place, power pricing)
+     - to GDS, each judged by the router's extraction and its power report
+     - +8.4 to +25.2
+     - 0
+     - +11.3 to +12.9 (FF)
+     - 0
+     - 0
+     - not recorded
+     - :doc:`015_tall_outline`
+   * - 47
+     - e9d4c37 (tall part prices power from the clock tree stage on)
+     - to GDS; sign-off of power, slack and goals on a copy: 59.117 mW
+     - +25.3 (sign-off; +19.0 by the router's extraction)
+     - 0
+     - +11.2 (FF, sign-off)
+     - 0
+     - 0
+     - 12,754
+     - :doc:`015_tall_outline`
+   * - 48
+     - d318040
+     - release run from a clean checkout: the wide part's DEF equal to run 38's, every own check passed, SIGNOFF FAIL mlse_1g_tall (27 passed; routing failed on two M4 spacing violations at the stacked input banks)
+     - +25.3 (sign-off)
+     - 0
+     - +11.2 (FF, sign-off)
+     - 0
+     - 2 (sign-off's routing check)
+     - 12,754
+     - :doc:`015_tall_outline`
+   * - 49
+     - 1fa6ac2 (input banks 0.432 um apart; release 3.0 is a810ccd)
+     - release run from a clean checkout: the wide part's DEF equal to run 38's, every own check passed, SIGNOFF PASS mlse_1g_tall: 28 passed with the four goals met, record written
+     - +27.3 (sign-off)
+     - 0
+     - +11.6 (FF, sign-off)
+     - 0
+     - 0
+     - 12,720
+     - :doc:`015_tall_outline`

@@ -5,72 +5,139 @@ IRURTZUN-MLSE is the sequence detector behind the feed-forward equalizer of one
 four-state trellis decoders that use per-survivor decision feedback, and returns
 six 2-bit symbols per cycle to the equalizer (west) and to the FEC (east). It is
 one flat ASAP7 block with a 250 MHz AHB-Lite register clock and seven 128x64
-SRAMs, in two speed grades of the core clock: releases 1.0 to 1.3 run at 900
-MHz, and release 2.0 is a 1 GHz grade with the function of release 1.3, the
-same outline and pins, and spare cells, built from RTL by the full flow. The
-RTL is frozen at six decoder units.
+SRAMs. Releases 1.0 to 1.3 run the core clock at 900 MHz, release 2.0 is a 1
+GHz grade, and release 3.0 is the same 1 GHz grade in a tall outline for a
+column of abutted slots. The head builds both 1 GHz parts from the same RTL,
+constraints and flow: `mlse_1g_tall` (137.70 x 206.55 um, release 3.0) and
+`mlse_1g` (206.55 x 137.70 um, release 2.0). The RTL is frozen at six
+decoder units.
 
-![Routed layout](doc/img/layout.png)
+![Routed layout of the tall part](doc/img/layout_tall.png)
 
-The picture shows the routed block of release 2.0 (run 38): input banks at the
-west end of the north and south edges, survivor banks in the east corners and
-the output buffer in the middle of the east edge. It is
-`make build/mlse/final/mlse.png` reduced to 700 pixels and 16 colours
+The picture shows the routed tall part of release 3.0 (run 49): the four
+input banks stacked at the west edge around the west ports, the survivor banks
+in the east corners and the output buffer in the middle of the east edge,
+where every port but the west ones enters. It is
+`make build/mlse_tall/final/mlse.png` reduced to 700 pixels and 16 colours
 (ImageMagick's `convert -resize 700x700 -colors 16`).
 
-**Status:** release 2.0, the 1 GHz grade, is signed off. `make signoff` builds
-the block from RTL to GDS and views at 1.000 ns, runs the project's own checks
-on the final layout and signs it off with `signoff/mlse_1g.toml`. Run 38, a
-clean checkout of `982481e` with the locked limits beside it, ran `make
-signoff THREADS=8 SIGNOFF_ARGS=--record`: every own check passed and sign-off
-ended `SIGNOFF PASS mlse_1g: 28 passed` with the four goals of the grade met,
-in 94 minutes for the whole call. Release 2.0 is commit
-`9948df3`, which adds the run's record to `runs/signoff.csv`; its build
-inputs are those of `982481e`. No sign-off item is pending (there is no
+**Status:** release 3.0, the tall part, is signed off. `make signoff` builds
+the wide part of release 2.0 to GDS and views and checks that its DEF is run
+38's, then builds the tall part to GDS and views, runs the project's own checks
+on it and signs it off with `signoff/mlse_1g_tall.toml`. Run 48, a clean
+checkout of `1fa6ac2` with the locked limits beside it, ran `make signoff
+THREADS=8 SIGNOFF_ARGS=--record`: the wide part gave run 38's DEF (sha
+d03eab36), every own check passed and sign-off ended `SIGNOFF PASS mlse_1g_tall: 28 passed` with the four
+goals met, in 80 minutes for the whole call. Release 3.0 is commit
+`a810ccd`, which adds the run's record to `runs/signoff.csv`; its build
+inputs are those of `1fa6ac2`. No sign-off item is pending (there is no
 `signoff/pending`), and `tb/pending` holds only its locked row `*`. CI
-(`.ci/run`, three lanes) passed with an empty `HOME` in a clean checkout of
-`9e8b556`: 16 steps passed, 0 failed, in 36 minutes
-([runs/014_speed_grade.rst](runs/014_speed_grade.rst)). The 900 MHz grade stays
-as released (release 1.3, commit `22b89a0`).
+(`.ci/run`, three lanes) was not run in this session on release 3.0; its last
+pass was 36 minutes on release 2.0, and it now also takes both parts through
+placement ([runs/015_tall_outline.rst](runs/015_tall_outline.rst)).
 
 ## Targets
 
-Figures are from run 38, the release run of commit `982481e` from a clean
-checkout (release 2.0 is `9948df3`, which adds its record). Runs are
-described in [runs/index.rst](runs/index.rst) and
-[runs/014_speed_grade.rst](runs/014_speed_grade.rst).
+Figures are from run 49, the release run of the tall part from a clean
+checkout of `1fa6ac2` (release 3.0 is `a810ccd`, which adds its
+record). Runs are described in [runs/index.rst](runs/index.rst) and
+[runs/015_tall_outline.rst](runs/015_tall_outline.rst); the targets of release
+2.0 are in its section below.
 
 | target | required | measured | state |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.000 ns, and at least +10 ps (release 2.0) | +36.1 ps | met |
-| hold at SS, TT and FF, 8 ps uncertainty | at least +10 ps at FF (release 2.0) | +12.2 ps (FF) | met |
-| power on the workload at SS (`+period_ns=1.0`) | at most 59.5 mW | 59.02 mW | met |
-| cell area, spare cells included | at most 10,680 um2 | 10,081.6 um2 | met |
-| clock insertion of `clk` at SS, router's extraction (own check) | mean at most 300 ps | 242.7 ps (latest register 269.0 ps); sign-off's mean 242.5 ps | met |
-| hold buffers on functional paths (own check) | at most 1,000, scan hops apart | 595 (39 on SRAM inputs and 375 on scan hops apart) | met |
-| register arrivals on `clk`, gated and free leaves (own report) | stated | SS: gated 242.1 ps mean (233.2 to 269.0), free 249.6 ps (201.7 to 260.0, the six block-start flags 12 to 26 ps early by design) | stated |
-| spare cells | at least 1% of the placed cells, no row point over 20 um from a cluster | 1,200 cells (1.77%), 18.97 um | met |
-| outline and pins | those of release 1.1 | die 206.55 x 137.70 um, 181 pins and 499 shapes as in release 1.1 | met |
-| AHB clock `hclk` | 4.0 ns | met in both modes | met |
-| scan shift | 10 ns on both clocks | met in the shift mode; shift simulation through all 8 chains | met |
-| west port budgets | 650 ps outside | met (sign-off port budgets and skew) | met |
-| east port budget | 450 ps outside | met | met |
-| AHB port budgets | 2.0 ns outside | met | met |
-| port registers within 30 ps of the mean clock arrival | 30 ps | 17.8 ps (sign-off, worst over the corners: `clk` at SS) | met |
-| signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | met |
-| static IR drop | 3% per rail, SRAMs at Liberty power plus 1.5 mW | VSS 2.12%, VDD 1.92% at SS | met (SRAM power is an estimate) |
-| SLVT share | at most 25% of cells | 21.74% (14,749 of 67,852 cells) | met |
-| sustained throughput | 0.75 symbols per cycle per unit | 0.75 (bench run `workload` at 1.0 ns) | met |
-| decision latency | stated bound: 1108 cycles to a block's last beat, 1093 to its first | 996 and 981 cycles (bench run `workload`), every run checked against the bound | met |
-| full scan and clock gating | required | 11,524 scan flops in 8 chains (7 of 1,581 or 1,582 on `clk`, 453 on `hclk`), 473 clock gates (13 in the RTL, 460 from synthesis), scan shift simulation passes | met |
+| outline | 137.70 x 206.55 um, 28,442 um2 at most | 137.70 x 206.55 um (28,442 um2) | met |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.000 ns, and at least +10 ps | +27.3 ps | met |
+| hold at SS, TT and FF, 8 ps uncertainty | at least +10 ps at FF | +11.6 ps (FF) | met |
+| power on the workload at SS (`+period_ns=1.0`) | at most 59.5 mW | 58.89 mW | met |
+| cell area, spare cells included | at most 10,680 um2 | 10,101.4 um2 | met |
+| clock insertion of `clk` at SS, router's extraction (own check) | mean at most 300 ps | 263.0 ps (latest register 268.5 ps); sign-off's mean 261.8 ps | met |
+| hold buffers on functional paths (own check) | at most 1,000, scan hops and SRAM inputs apart | 696 (69 on SRAM inputs and 534 on scan hops apart) | met |
+| register arrivals on `clk`, gated and free leaves (own report) | stated | SS: gated 262.9 ps mean (256.8 to 268.5), free 263.8 ps (219.2 to 267.7, the six block-start flags 11 to 24 ps early by design) | stated |
+| pins | west and east edges only, by the pin plan | 63 on the west edge, 116 on the east, none north or south; every pin in its group, order and place (floorplan check); the LEF equals `doc/pins_tall.tsv` (views check) | met |
+| abutment with the copies above and below (own rule, run by sign-off's drc) | no marker; fails on a shape moved onto, across or just inside the edge | 0 markers; the six cases behave as required | met |
+| spare cells | at least 1% of the placed cells, no row point over 20 um from a cluster | 1,128 cells (1.66%), 19.17 um | met |
+| port registers within 30 ps of the mean clock arrival | 30 ps | 7.7 ps (sign-off, worst over the corners: `hclk` at FF) | met |
+| static IR drop | 3% per rail, SRAMs at Liberty power plus 1.5 mW | VSS 1.69%, VDD 1.85% at SS | met (SRAM power is an estimate) |
+| SLVT share | at most 25% of cells | 18.77% (12,755 of 67,955 cells) | met |
+| scan shift | through every chain | 8 chains: 7 of 1,581 or 1,582 flops on `clk`, 453 on `hclk`; shift simulation passes | met |
 | four-state reset | no control output unknown after the resets | passes on the RTL and on the final netlist | met |
 | coverage and mutants | sign-off's bars | 100% of lines, 99.68% of branches; mutants 90% and 80% in control logic | met |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations, LVS passes | met (SRAM is a black box) |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS | met |
+| floorplan check of each part | passes | tall: 15 passed; wide: 15 passed (run 49) | met |
+| the wide part of release 2.0 | unchanged or signed off again | the DEF of run 38 again (sha d03eab36) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS mlse_1g_tall: 28 passed | met |
 
 The SRAM model of the kit has one timing view for all corners and an empty
 layout. Its timing, power and IR figures are therefore estimates, and DRC and
 LVS see it as a black box.
+
+## Release 3.0
+
+Release 3.0 is the 1 GHz grade of release 2.0 in a slot 137.70 um wide and
+206.55 um tall, for an eight-lane DSP that stacks each lane's fourteen
+detectors in one column of abutted slots between the equalizer and the FEC,
+with its register bus, test access, clocks and resets in a channel between the
+column and the FEC. The function, clocks, port budgets and RTL are those of
+release 2.0. The floorplan, pin plan, power grid and spare grid were drawn for
+the new aspect, and what differs by outline is in one file for each part
+(`flow/parts`). The plan, its baseline and its review are the specification's
+Tall outline section and rows R56 to R65 of
+[doc/design_review.rst](doc/design_review.rst); the runs are in
+[runs/015_tall_outline.rst](runs/015_tall_outline.rst).
+
+- The input banks stand in one column at the west edge, pins east, two north
+  and two south of the west ports and the input stage; the survivor banks and
+  the output buffer keep their east places. Every port but the west ones is on
+  the east edge, where the channel runs, each interface in the bit order of
+  release 1.1; `clk` enters there 18 um above the middle.
+- The M9 straps stop at the core, 2.16 um inside the north and south edges, so
+  that no shape meets a copy above or below. `rules/abutment.drc` checks that
+  in sign-off's drc. The feed points are the lane's bump array aligned to the
+  slot's lower-left corner: 15 VDD and 12 VSS points.
+- The baseline (run 39) met every target but power, 59.52 mW against 59.5 mW:
+  the tall outline's clock tree was 13 levels deep against 9 and cost 0.66 mW
+  more. The tall part prices power from its clock tree stage on (1% of power
+  weighed as 1% of area in every later repair), which brought the candidate
+  (run 47) to 59.12 mW. Its first release run (run 48) failed sign-off's
+  routing check: the stacked input banks abutted, and the lowest pin of each
+  upper bank lay within M4 spacing of the bank below. The banks of each pair
+  now stand 0.432 um apart, and the release layout (run 49) takes 58.89 mW.
+
+| figure | release 2.0 (wide, run 38) | baseline (tall, run 39) | release 3.0 (tall, run 49) |
+|---|---|---|---|
+| setup at SS (sign-off) | +36.1 ps | +32.1 ps | +27.3 ps |
+| hold at FF (sign-off) | +12.2 ps | +10.6 ps | +11.6 ps |
+| power on the workload at SS | 59.02 mW | 59.52 mW | 58.89 mW |
+| cell area | 10,081.6 um2 | 10,120 um2 | 10,101.4 um2 |
+| routed signal wire | 389,925 um | 378,447 um | 377,497 um |
+| scatter, survivor, gather buses (longest net) | 26,361, 5,873, 3,114 um (194.8 um) | 29,586, 5,323, 3,477 um (156.2 um) | 24,894, 5,230, 3,312 um (147.4 um) |
+| mean insertion of `clk` at SS, router's extraction | 242.7 ps | 262.7 ps | 263.0 ps |
+| hold buffers: functional, SRAM inputs, scan hops | 595, 39, 375 | 493, 303, 529 | 696, 69, 534 |
+| IR drop at SS, VSS and VDD | 2.12%, 1.92% | 1.70%, 1.87% | 1.69%, 1.85% |
+| SLVT share | 21.74% | 21.24% | 18.77% |
+| worst setup path | add-compare-select loop, `g_unit[4]` decision 0 to metric 30 | add-compare-select loop | add-compare-select loop, `g_unit[0]` decision 0 to metric 8 |
+
+Power by group, from `scripts/power_breakdown` on sign-off's per-instance power
+(SRAMs with their added 1.5 mW each):
+
+| group | release 2.0 (run 38) mW | baseline (run 39) mW | release 3.0 (run 49) mW |
+|---|---|---|---|
+| seven SRAMs (estimate) | 30.323 | 30.315 | 30.316 |
+| decoder units' logic | 11.765 | 11.479 | 11.781 |
+| registers (internal power, clock pins included) | 8.972 | 8.955 | 8.910 |
+| clock tree buffers | 4.193 | 4.857 | 4.536 |
+| setup and design repair | 2.890 | 3.010 | 2.395 |
+| hold buffers (functional, SRAM inputs, scan hops) | 0.144 | 0.175 | 0.194 |
+| clock gates | 0.206 | 0.206 | 0.206 |
+| other logic (scatter, traceback, reorder, input, control, registers, ports) | 0.480 | 0.480 | 0.506 |
+| port buffers and spare cells | 0.043 | 0.044 | 0.043 |
+| all but taps and fill | 59.017 | 59.522 | 58.887 |
+
+In the release layout the tree came out with 11 levels and 1,223 buffers for
+`clk` (run 39: 13 and 1,330), and repair needed fewer cells; the candidate
+with abutted banks (run 47) had read 59.117 mW. The lane must balance its
+clock to the tall part's insertion and take its views and pin table
+([doc/integration.rst](doc/integration.rst)).
 
 ## Release 2.0
 
@@ -141,15 +208,55 @@ switching; the hold buffers that go take 0.45 mW back. The lane must balance
 its clock to the new insertion and take the new Liberty views
 ([doc/integration.rst](doc/integration.rst)).
 
+### Targets of release 2.0
+
+The figures of the wide part are from run 38, the release run of commit `982481e` from a clean
+checkout (release 2.0 is `9948df3`, which adds its record). Runs are
+described in [runs/index.rst](runs/index.rst) and
+[runs/014_speed_grade.rst](runs/014_speed_grade.rst).
+
+| target | required | measured | state |
+|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 33 ps uncertainty | 1.000 ns, and at least +10 ps (release 2.0) | +36.1 ps | met |
+| hold at SS, TT and FF, 8 ps uncertainty | at least +10 ps at FF (release 2.0) | +12.2 ps (FF) | met |
+| power on the workload at SS (`+period_ns=1.0`) | at most 59.5 mW | 59.02 mW | met |
+| cell area, spare cells included | at most 10,680 um2 | 10,081.6 um2 | met |
+| clock insertion of `clk` at SS, router's extraction (own check) | mean at most 300 ps | 242.7 ps (latest register 269.0 ps); sign-off's mean 242.5 ps | met |
+| hold buffers on functional paths (own check) | at most 1,000, scan hops apart | 595 (39 on SRAM inputs and 375 on scan hops apart) | met |
+| register arrivals on `clk`, gated and free leaves (own report) | stated | SS: gated 242.1 ps mean (233.2 to 269.0), free 249.6 ps (201.7 to 260.0, the six block-start flags 12 to 26 ps early by design) | stated |
+| spare cells | at least 1% of the placed cells, no row point over 20 um from a cluster | 1,200 cells (1.77%), 18.97 um | met |
+| outline and pins | those of release 1.1 | die 206.55 x 137.70 um, 181 pins and 499 shapes as in release 1.1 | met |
+| AHB clock `hclk` | 4.0 ns | met in both modes | met |
+| scan shift | 10 ns on both clocks | met in the shift mode; shift simulation through all 8 chains | met |
+| west port budgets | 650 ps outside | met (sign-off port budgets and skew) | met |
+| east port budget | 450 ps outside | met | met |
+| AHB port budgets | 2.0 ns outside | met | met |
+| port registers within 30 ps of the mean clock arrival | 30 ps | 17.8 ps (sign-off, worst over the corners: `clk` at SS) | met |
+| signal layers | M1 to M7, M8 and M9 power only | signals on M2 to M7 | met |
+| static IR drop | 3% per rail, SRAMs at Liberty power plus 1.5 mW | VSS 2.12%, VDD 1.92% at SS | met (SRAM power is an estimate) |
+| SLVT share | at most 25% of cells | 21.74% (14,749 of 67,852 cells) | met |
+| sustained throughput | 0.75 symbols per cycle per unit | 0.75 (bench run `workload` at 1.0 ns) | met |
+| decision latency | stated bound: 1108 cycles to a block's last beat, 1093 to its first | 996 and 981 cycles (bench run `workload`), every run checked against the bound | met |
+| full scan and clock gating | required | 11,524 scan flops in 8 chains (7 of 1,581 or 1,582 on `clk`, 453 on `hclk`), 473 clock gates (13 in the RTL, 460 from synthesis), scan shift simulation passes | met |
+| four-state reset | no control output unknown after the resets | passes on the RTL and on the final netlist | met |
+| coverage and mutants | sign-off's bars | 100% of lines, 99.68% of branches; mutants 90% and 80% in control logic | met |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations, LVS passes | met (SRAM is a black box) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | met |
+
+The SRAM model of the kit has one timing view for all corners and an empty
+layout. Its timing, power and IR figures are therefore estimates, and DRC and
+LVS see it as a black box.
+
 ## Releases
 
-| release | grade | commit | sign-off configuration | rebuild from a checkout of the commit |
-|---|---|---|---|---|
-| 2.0 | 1 GHz | `9948df3` | `signoff/mlse_1g.toml` | `make signoff` (views in `build/mlse/views`) |
-| 1.3 | 900 MHz | `22b89a0` | `signoff/mlse_eco2.toml`, with the base on `signoff/mlse.toml` | `make signoff` (the 1.2 base, then the ECO; views in `build/eco2/views`) |
-| 1.2 | 900 MHz | `9dc5aa2` | `signoff/mlse.toml` | `make signoff` |
-| 1.1 | 900 MHz | `d64c420` | `signoff/mlse_eco1.toml` | `make signoff` (1.0, then the ECO) |
-| 1.0 | 900 MHz | `df05afd` | `signoff/mlse.toml` | `make signoff` |
+| release | grade | outline (um) | commit | sign-off configuration | rebuild from a checkout of the commit |
+|---|---|---|---|---|---|
+| 3.0 | 1 GHz | 137.70 x 206.55 | `a810ccd` | `signoff/mlse_1g_tall.toml` | `make signoff` (both parts; the tall part's views in `build/mlse_tall/views`) |
+| 2.0 | 1 GHz | 206.55 x 137.70 | `9948df3` | `signoff/mlse_1g.toml` | `make signoff` (views in `build/mlse/views`) |
+| 1.3 | 900 MHz | 206.55 x 137.70 | `22b89a0` | `signoff/mlse_eco2.toml`, with the base on `signoff/mlse.toml` | `make signoff` (the 1.2 base, then the ECO; views in `build/eco2/views`) |
+| 1.2 | 900 MHz | 206.55 x 137.70 | `9dc5aa2` | `signoff/mlse.toml` | `make signoff` |
+| 1.1 | 900 MHz | 206.55 x 137.70 | `d64c420` | `signoff/mlse_eco1.toml` | `make signoff` (1.0, then the ECO) |
+| 1.0 | 900 MHz | 206.55 x 137.70 | `df05afd` | `signoff/mlse.toml` | `make signoff` |
 
 [doc/release.rst](doc/release.rst) gives what each release contains and
 where its views are built. Each commit carries its own limits; with the lock
@@ -256,47 +363,61 @@ Release 1.0 is commit `df05afd`. A clean checkout of it gave SIGNOFF PASS with
 
 ## Open items
 
-- The mean clock insertion of `clk` is 242.7 ps at SS in release 2.0 (the
-  router's extraction of run 38), against 344.2 ps in release 1.2 and 1.3. The
-  outline, pins, grid feed points and AHB budgets are unchanged, but a lane
-  that takes the 1 GHz grade must balance its clock to the new figure and take
-  the new port budgets ([doc/integration.rst](doc/integration.rst)).
-- The scan chains keep their ports, but their order and lengths differ from
-  release 1.3 (seven `clk` chains of 1,581 or 1,582 flops, the `hclk` chain of
-  453, inverted), so test patterns must be generated again.
-- Power is 59.02 mW against the goal of 59.5 mW, 0.48 mW in hand; the SRAMs
-  take 30.32 mW of it, an estimate from a typical-only timing view and the
-  limits' 1.5 mW each.
-- The hold margin of 12 ps rests on run 27's endpoint-by-endpoint comparison
-  of the global routes with the router's own extraction (1% of the endpoints
-  within 30 ps lost 2.1 ps, the worst 6.5 ps); sign-off reports the worst
-  endpoint only, so its extraction was compared at the worst end (+12.2 ps
-  against the router's +12.5 ps). Hold is 2.2 ps over its goal; no endpoint
-  needed the hold ECO after routing, so none is in the flow.
-- Each unit's block-start flag is clocked 12 to 26 ps ahead of its unit's
-  add-compare-select registers by a lead set at SS on the tree of this build;
-  a change of the tree moves it, and the clock stage reports it.
-- The units' local tables have no clock gate from synthesis (some 270 um2 of
-  hold multiplexers more), which is right while the RTL's table gate stops
-  their clock in operation.
-- The worst setup path is now the add-compare-select loop itself (+36.1 ps at
-  sign-off); the loop keeps its logic, so a faster grade would need the loop's
-  arithmetic restructured.
-- The SRAMs' clocks are 45 to 85 ps ahead of the mean register arrival at SS
-  and 22 to 41 ps at FF (the levels of the tree are coarse), which their setup
-  slack covers. Their timing comes from a typical-only view.
+- The tall part prices power in its clock tree stage and the repairs after it
+  (`clock.price_power` in its part file), a flow setting that the wide part
+  does not take: applying it there would change the layout of release 2.0 and
+  need it signed off again. The requirement keeps flow stages shared and only
+  outline data apart by part, so this stays open (R64).
+- Power of the tall part is 58.89 mW against the goal of 59.5 mW, 0.61 mW in
+  hand (release 2.0: 0.48 mW). Its clock tree is 11 levels deep against 9 in
+  the wide part and costs 0.34 mW more (0.66 mW in the baseline); the tree's
+  depth follows the placement and was not set by a constraint (runs 39 to 49).
+  The SRAMs take 30.32 mW, an estimate.
+- Hold of the tall part is +11.6 ps at FF (from a traceback queue register
+  into `g_unit[2]`'s `out_step[3]`) against the goal of +10 ps. The repair
+  margin of 12 ps was compared again on this part's build: the 1% worst hold
+  ends within 30 ps lose 2.42 ps from the global routes to the routed wires
+  (run 49; 2.37 ps in run 39), and sign-off read the worst end 0.3 ps below
+  the router's extraction (1.8 ps in run 39, at an input of IB0).
+- The SRAM clock leads follow the tree: in the tall baseline the input banks'
+  inputs took 303 hold buffers with leads of 12 to 29 ps at FF, in the release
+  layout 69 with 19 to 35 ps (wide part: 39). The clock stage picks among the
+  tree levels above each SRAM's nearest leaf; a lead target of 70 ps chose the
+  same levels (run 40).
+- The router's own check passed the abutted input banks whose pin spacing
+  sign-off's routing check failed (run 48); that check runs only in a whole
+  sign-off, not in CI.
+- IR was judged with the lane's bump array aligned to each slot. If the lane
+  aligns it to the column, slot k sees it shifted by 6.55k um (mod 50); that
+  case was not analysed (R56).
+- The abutment rule checks every metal and via layer at the north and south
+  edges against half the layer's largest spacing and against the copy above;
+  front-end layers are not checked, and the kit's deck was not run on two
+  stacked copies. The SRAMs have no layout; their outlines lie 2.16 um inside
+  the edges (R61).
+- The mean clock insertion of `clk` is 263.0 ps at SS in the tall part and
+  242.7 ps in the wide part (router's extraction): a lane must balance its
+  clock to the part that it takes ([doc/integration.rst](doc/integration.rst)).
+- The scan chains of the tall part keep the ports and lengths of release 2.0
+  (seven `clk` chains of 1,581 or 1,582 flops, the `hclk` chain of 453,
+  inverted), but the order of the flops differs, so test patterns must be
+  generated from its netlist.
+- CI was not run on release 3.0 in this session; with both parts through
+  placement it is expected near its last time of 36 minutes (aim 20 minutes,
+  limit 45). Each simulator build of the locked bench takes about 17 GB and 9
+  minutes in one compiler process, so the bench and the coverage check run one
+  after the other.
+- Each unit's block-start flag is clocked 11 to 24 ps ahead of its unit's
+  add-compare-select registers in the tall part (12 to 26 ps in the wide one)
+  by a lead set at SS on each build's tree; the clock stage reports it.
+- The worst setup path is the add-compare-select loop itself; a faster grade
+  would need the loop's arithmetic restructured.
 - The 900 MHz limits and configurations are no longer in the head: release 1.3
-  rebuilds from its own commit, whose lock check fails against the lock of
-  release 2.0 beside it, as the older releases' did before.
+  rebuilds from its own commit, whose lock check fails against a later lock
+  beside it, as the older releases' did before.
 - The gate-level patch of a metal-only change is written by hand against the
-  base's net names; no tool computes a spare-cell patch. The spare stage was
-  last used for release 1.3; on the release 2.0 base only its bad case runs.
-- CI takes 36 minutes against its 20-minute aim: each simulator build of the
-  locked bench (the bench of release 1.3) takes about 17 GB and 9 minutes in
-  one compiler process, so the bench and the coverage check run one after the
-  other in the first lane; side by side with the mutants' build they were
-  killed for memory in the first CI run. Splitting the bench's tests into
-  smaller tasks would shorten the builds; the bench is locked.
+  base's net names; no tool computes a spare-cell patch. On the release 3.0
+  base only the spare stage's bad case runs.
 - Sign-off allows 12 bench runs, so the tests of releases 1.1 and 1.3 run
   inside the `registers` and `ahb_reset` runs.
 - The mutant draws leave survivors in the scatter's word-first, phase-mirror
@@ -321,11 +442,8 @@ Release 1.0 is commit `df05afd`. A clean checkout of it gave SIGNOFF PASS with
 - The spare flops are kept off the scan chains because the scan stitcher
   skips every flop whose name starts with `spare_`; a functional flop given
   such a name would be left off a chain too. The farthest point of the rows
-  lies 18.97 um from a cluster, 1.03 um inside the 20 um bound, so a floorplan
-  change that moves clusters must check the reach again.
-- The IR drop rests on the bump alignment chosen for the lane (50 um grid per
-  rail, VSS offset 25 um); a different array needs `scripts/feed_points` and
-  the ir check again.
+  lies 19.17 um from a cluster in the tall part (18.97 um in the wide part),
+  inside the 20 um bound, so a floorplan change must check the reach again.
 
 ## Using the repository
 
@@ -337,31 +455,37 @@ which runs, in three lanes side by side, the sign-off command's function
 checks (lock, design and bench in one run and coverage after it in the first
 lane, mutants in the second), and
 the model cases, the four-state reset simulation, the register audit, the unit
-testbenches, the scan checks and their bad netlists, the flow through
-placement, the floorplan check and its bad inputs, the scan shift simulation
-and the four-state reset simulation of the placed netlist, the equivalence
-proof of the placed netlist and `signoff run --early` on the placed DEF, one
-after another. Every bench run is at 1.000 ns. `.ci/run` runs the same steps
-lane by lane and counts them (`make -s ci-lanes` lists the lanes); in a clean
-checkout on this machine (15 cores) it took 36 minutes. `make signoff`
-builds every stage to GDS, the hand-off views (`build/mlse/views`: LEF,
-Liberty at SS and FF, netlist, SPEF, SDC of both modes) and the picture, runs
-the project's own checks on the final layout (the views check with the pin
-comparison against release 1.1 and its bad copies, scan shift, four-state
-reset of the final netlist, the floorplan check with the spare cells, SLVT
-share, the grade's insertion and hold-buffer targets and their bad copies,
-the final layout's clock and path report, the spare stage's bad patch) and
-then the whole sign-off. `make grt-report` groups the worst paths and the
-clock arrivals at global route. `make eco2` makes a metal-only change on the
-spare cells of the routed base, and `make eco-base` and `make eco` a
-functional ECO on free sites of a kept routed base
+testbenches, the scan checks and their bad netlists, the tall part through
+placement, its floorplan check and bad inputs, the scan shift simulation and
+the four-state reset simulation of its placed netlist, the equivalence proof
+of its placed netlist and `signoff run --early` on its placed DEF, then the
+same flow, floorplan checks, equivalence proof and early sign-off for the wide
+part (`ci-wide`), one after another. Every bench run is at 1.000 ns. `.ci/run`
+runs the same steps lane by lane and counts them (`make -s ci-lanes` lists the
+lanes).
+
+`PART` picks the part of a build: `mlse_1g_tall` (the default, release 3.0)
+or `mlse_1g` (release 2.0); each has its file in `flow/parts` and its build
+folder (`build/mlse_tall`, `build/mlse`). `make signoff` builds the wide part
+to GDS and views and compares its DEF with run 38's, then builds the tall part
+to GDS, the hand-off views (`build/mlse_tall/views`: LEF, Liberty at SS and FF,
+netlist, SPEF, SDC of both modes) and the picture, runs the project's own
+checks on its final layout (the views check against `doc/pins_tall.tsv` and
+its bad copies, scan shift, four-state reset of the final netlist, the
+floorplan check with the pin plan and the spare cells, SLVT share, the grade's
+insertion and hold-buffer targets and their bad copies, the final layout's
+clock and path report, the bus report, the abutment rule and its bad copies,
+the spare stage's bad patch) and then the whole sign-off. `make grt-report`
+groups the worst paths and the clock arrivals at global route. `make eco2`
+makes a metal-only change on the spare cells of the routed base, and `make
+eco-base` and `make eco` a functional ECO on free sites of a kept routed base
 ([flow/README.rst](flow/README.rst)).
 
 The build needs the installed sign-off command `signoff`, the four tools listed
 in [tools/README.rst](tools/README.rst) (synthesis, the router, the simulator and
-the equivalence checker), OpenROAD for pictures, Verilator, Python 3 with the
-klayout module and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The
-older ECO stage's patch script runs in a Python environment that `make`
+the equivalence checker), OpenROAD for pictures, KLayout, Verilator, Python 3
+with the klayout module and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
+The older ECO stage's patch script runs in a Python environment that `make`
 creates in `build/pyenv` with the package python-sat. `build/` holds every
 result and is never committed.
 
@@ -373,10 +497,11 @@ result and is never committed.
 | `tb/` | top-level testbench, unit testbenches and the project's own checks |
 | `tests/cases/` | test inputs written for the project |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | floorplan, power grid, placement, spare cells, clock tree, routing, finishing, view, report and ECO stages |
+| `flow/` | floorplan, power grid, placement, spare cells, clock tree, routing, finishing, view, report and ECO stages; `flow/parts` holds the settings of each part |
+| `rules/` | the abutment rule that sign-off's drc runs on the tall part |
 | `eco/` | the format of a gate-level patch for a metal-only change |
-| `scripts/` | floorplan, scan, clock, grade target, margin, pin table, power breakdown, feed point, SLVT, ECO patch, DEF splice and layer count scripts |
+| `scripts/` | part settings, floorplan, scan, clock, grade target, margin, pin table, power breakdown, feed point, SLVT, ECO patch, DEF splice and layer count scripts |
 | `tools/` | every tool command, with versions |
-| `signoff/` | sign-off configuration with the release goals, and the locked limits of the grade |
-| `doc/` | specification, interface, integration notes, release notes, design review, pin table of release 1.1 |
+| `signoff/` | sign-off configurations of both parts with the release goals, and the locked limits of the grade and of the tall part |
+| `doc/` | specification, interface, integration notes, release notes, design review, pin tables of release 1.1 and of the tall part |
 | `runs/` | run table, records and the recorded sign-off figures |
