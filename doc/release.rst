@@ -72,7 +72,7 @@ tall outline, 137.70 um wide and 206.55 um tall, for a column of abutted slots.
 It has the function, clocks, port budgets and RTL of release 2.0, with a
 floorplan, pin plan, power grid and spare grid drawn for the new aspect. Its
 limits are ``signoff/mlse_1g_tall.limits.toml`` (locked) and its goals are in
-``signoff/mlse_1g_tall.toml``. Run 48 built it from a clean checkout of
+``signoff/mlse_1g_tall.toml``. Run 49 built it from a clean checkout of
 ``1fa6ac2``, whose build inputs it shares, with ``make signoff THREADS=8
 SIGNOFF_ARGS=--record``: the wide part of release 2.0 gave run 38's DEF again,
 every own check of the tall part passed, and sign-off ended ``SIGNOFF PASS mlse_1g_tall: 28 passed``.

@@ -24,7 +24,7 @@ where every port but the west ones enters. It is
 **Status:** release 3.0, the tall part, is signed off. `make signoff` builds
 the wide part of release 2.0 to GDS and views and checks that its DEF is run
 38's, then builds the tall part to GDS and views, runs the project's own checks
-on it and signs it off with `signoff/mlse_1g_tall.toml`. Run 48, a clean
+on it and signs it off with `signoff/mlse_1g_tall.toml`. Run 49, a clean
 checkout of `1fa6ac2` with the locked limits beside it, ran `make signoff
 THREADS=8 SIGNOFF_ARGS=--record`: the wide part gave run 38's DEF (sha
 d03eab36), every own check passed and sign-off ended `SIGNOFF PASS mlse_1g_tall: 28 passed` with the four
