@@ -190,3 +190,11 @@ every own check passed, and the wide part's DEF was run 38's.
      - 100% of lines, 99.68% of branches; 90% and 80%
    * - abutment rule
      - 0 markers in sign-off's drc; ``make abutment-cases`` 6 passed
+
+CI
+--
+
+``.ci/run`` in a clean checkout of a810ccd with an empty ``HOME``: 17 passed,
+0 failed, in 41 minutes (02:25 to 03:07). Lane 3, with both parts through
+placement, their floorplan checks, equivalence and the early sign-off, took
+9.5 minutes; lane 1 (bench, then coverage) set the time.
