@@ -417,12 +417,20 @@ mutants:
 xcheck-placed: $(PLACE_DB)
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD_DIR)/place.v
 
+# Documents and their bad copies
+.PHONY: docs-check docs-cases
+docs-check:
+	scripts/docs_check
+
+docs-cases:
+	python3 tests/cases/docs_bad_inputs.py --work $(BUILD_DIR)/docs_cases
+
 # Continuous integration
 # Three lanes run side by side, each with its own thread count; the steps of a lane run in order. The mutants and the
 # bench take the longest, so each has a lane, and both parts through placement with their checks take the third.
 CI_LANE_1 := tools-check bench-run coverage-run
 CI_LANE_2 := mutants
-CI_LANE_3 := model-cases xcheck registers unit scan-cases place check check-cases scan xcheck-placed equiv \
+CI_LANE_3 := docs-check docs-cases model-cases xcheck registers unit scan-cases place check check-cases scan xcheck-placed equiv \
   early ci-wide
 CI_THREADS_1 := 5
 CI_THREADS_2 := 6

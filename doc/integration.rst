@@ -5,12 +5,12 @@ Each lane places 14 copies of IRURTZUN-MLSE between its equalizer, on the
 west side of every copy, and its FEC, on the east side. A copy must decide
 4.22 symbols per ``clk`` cycle to carry its share of the 53.125 GBd lane, and
 the block sustains 4.5 (0.75 per decoder unit in the bench run ``workload``
-of run 7). The ports and registers are listed in :doc:`interface`, and the
-function in :doc:`spec`.
+of run 7). The ports and registers are listed in `interface <interface.rst>`__, and the
+function in `spec <spec.rst>`__.
 
 The figures come from run 7 (commit df88ace), which built every stage from
 synthesis with ``make signoff THREADS=8`` and passed sign-off. The release run
-(see :doc:`release`) rebuilt the same design from a clean checkout. Figures
+(see `release <release.rst>`__) rebuilt the same design from a clean checkout. Figures
 that run 7 did not measure say where they come from. The kit's SRAM has a
 timing view for the typical corner only and an empty layout. Every figure that
 rests on them is marked as an estimate.
@@ -115,7 +115,7 @@ with ``doc/pins_1.1.tsv``). Inside the block the M6 and M7 straps run at 5.4
 um in place of 10.8 um, which the lane does not see. The 900 MHz grade stays as
 released (release 1.3); figures of run 38, the release run, unless a line says
 otherwise. Take the hand-off views from ``build/mlse/views`` (see
-:doc:`release`).
+`release <release.rst>`__).
 
 What the lane changes for the grade:
 
@@ -193,7 +193,7 @@ places, the outline, every pin, the power grid and the clock tree are those of
 release 1.2, and so are M6 to M9 with their vias, so the lane floorplan and
 the top-level masks from M6 up take release 1.3 as they are. The change needs
 new masks for M2 to M5 and V1 to V4; M1 and V5 are unchanged too. Take the
-hand-off views from ``build/eco2/views`` (see :doc:`release`).
+hand-off views from ``build/eco2/views`` (see `release <release.rst>`__).
 
 What software sees:
 
@@ -238,7 +238,7 @@ its layer, place, shape and order along its edge, the supply pins and straps
 of the power grid, the clocks, the modes and the port budgets are those of
 release 1.1; the views check compares the LEF of every build with the pin
 table of release 1.1 (``doc/pins_1.1.tsv``). Software sees no change. Take
-the hand-off views from ``build/mlse/views`` (see :doc:`release`).
+the hand-off views from ``build/mlse/views`` (see `release <release.rst>`__).
 
 The base has 1,200 spare cells in 50 clusters over the core, with their inputs
 tied and their outputs open, so a small change can be made in the metal layers
@@ -305,7 +305,7 @@ routed 1.0 database: each of the 48 table entries has a loaded flag, and the
 block refuses an enable until every entry has been written since the last AHB
 reset. Ports, pins, outline, macros and the placement of every 1.0 cell are
 unchanged, so a lane floorplan built for 1.0 takes 1.1 as it is. Take the
-hand-off views of 1.1 from ``build/eco1/`` of its commit (see :doc:`release`).
+hand-off views of 1.1 from ``build/eco1/`` of its commit (see `release <release.rst>`__).
 
 What software sees:
 
@@ -346,7 +346,7 @@ clock leaf buffers and twelve repair buffers) on free sites beside the AHB
 register logic along the south edge, removed 28 gates of the replaced logic,
 and routed the touched nets again. The ``hclk`` scan chain grew from 404 to 452
 flops. Figures in the rest of this page are those of release 1.0 unless they
-say otherwise. Sign-off of the ECO (run 9) is summed up in :doc:`release`.
+say otherwise. Sign-off of the ECO (run 9) is summed up in `release <release.rst>`__.
 
 Outline
 -------

@@ -2,7 +2,7 @@ Interface
 =========
 
 This page lists what you see at the block's ports and registers. The function
-behind them is in :doc:`spec`.
+behind them is in `spec <spec.rst>`__.
 
 Ports
 -----
@@ -150,7 +150,7 @@ backlog in the input banks and is bounded for every input pattern that the west
 port allows. It is shortest when each block finds its unit free, and it
 approaches the bound only while the banks are full, as with ``west_in_valid``
 held high. An adaptation loop fed from ``west_dec_*`` can use the bound as the
-largest delay of its decisions. The Latency section of :doc:`spec` gives the
+largest delay of its decisions. The Latency section of `spec <spec.rst>`__ gives the
 bound and its derivation.
 
 Registers
@@ -208,11 +208,11 @@ ERROR and leaves CTRL unchanged, so the block never decides from tables that
 were not written since the AHB reset. A write of 0 to ``CTRL.enable`` is always
 performed. The flags are not defined before the first AHB reset after power-up
 or scan, so you must apply ``hresetn`` after either one before you load the
-tables (see :doc:`integration` for the sequence).
+tables (see `integration <integration.rst>`__ for the sequence).
 
 An OKAY response has no wait state, with two exceptions. A transfer whose
 address phase is sampled in the last two cycles of an AHB reset is held until
-the reset ends (see :doc:`spec`, Resets). A write of 8, 16 or 32 bits that
+the reset ends (see `spec <spec.rst>`__, Resets). A write of 8, 16 or 32 bits that
 includes byte 0x00 (CTRL bit 0) and whose address phase finds
 ``STATUS.loaded`` at 0 gets one wait state, because its data is needed to judge
 it. In that wait state the block reads ``ahb_hwdata[0]`` and ``loaded``. It

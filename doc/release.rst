@@ -77,7 +77,7 @@ limits are ``signoff/mlse_1g_tall.limits.toml`` (locked) and its goals are in
 SIGNOFF_ARGS=--record``: the wide part of release 2.0 gave run 38's DEF again,
 every own check of the tall part passed, and sign-off ended ``SIGNOFF PASS mlse_1g_tall: 28 passed``.
 The hand-off views of the tall part are in ``build/mlse_tall/views``, and its
-pin table is ``doc/pins_tall.tsv``. :doc:`integration` gives what the lane
+pin table is ``doc/pins_tall.tsv``. `integration <integration.rst>`__ gives what the lane
 needs for it.
 
 The wide part of release 2.0 stays a product: at the head, ``make
@@ -171,7 +171,7 @@ Release 1.3
 
 Release 1.3 of IRURTZUN-MLSE is commit ``22b89a0``. It is release 1.2 with one
 register bit more, ``STATUS.error``, which every ERROR response sets and a
-write of 1 to bit 3 of STATUS clears (see :doc:`interface`). The change is
+write of 1 to bit 3 of STATUS clears (see `interface <interface.rst>`__). The change is
 made in the metal layers alone on the routed release 1.2 database: nine spare
 cells of the cluster ``c5r0`` take its gates and its flop, no cell is added,
 removed, moved or resized, and only the 24 nets that it touches are routed
@@ -241,7 +241,7 @@ The block replaces release 1.1 in the lane without a floorplan change: the
 outline, every pin with its layer, place and order, the power straps and the
 supply pins, the clocks, modes and port budgets are those of release 1.1, and
 the views check compares the LEF with the pin table of release 1.1. The clock
-insertion delay is not kept: :doc:`integration` gives the new mean arrival to
+insertion delay is not kept: `integration <integration.rst>`__ gives the new mean arrival to
 which the lane's clock must be balanced, and the new scan chain order.
 
 Run 20 is its release run: a clean checkout of abc2ac8, whose build inputs are
@@ -266,7 +266,7 @@ Release 1.1 of IRURTZUN-MLSE is commit ``d64c420``, whose build inputs are those
 one functional change, made as an ECO on the routed 1.0 database: a loaded
 flag for each of the 48 table entries, read as ``STATUS`` bit 2, and an enable
 that ends with ERROR until every entry has been written since the last AHB
-reset. :doc:`integration` gives the software sequence.
+reset. `integration <integration.rst>`__ gives the software sequence.
 
 The locked sources of release 1.0 are unchanged, and ``make`` still builds the
 1.0 database from them. The change is the patch ``eco/loaded_flags.patch``

@@ -14,7 +14,7 @@ This document is the specification that the RTL, the reference model and the
 testbench are written against. The RTL is frozen at NUM_UNITS = 6 with the
 outline below. After the freeze, an RTL change needs a reason from a report, a
 review or a failing test. The ports and registers are listed in
-:doc:`interface`, and the findings of the plan review in :doc:`design_review`.
+`interface <interface.rst>`__, and the findings of the plan review in `design_review <design_review.rst>`__.
 
 Data formats
 ------------
@@ -1151,7 +1151,7 @@ Plan and fixes
 ~~~~~~~~~~~~~~
 
 Each measure acts on a cause that run 26 showed; rows R46 to R55 of
-:doc:`design_review` are the faults that a review of the first plan found,
+`design_review <design_review.rst>`__ are the faults that a review of the first plan found,
 and the fixes are folded in below.
 
 * The clock tree is built from SLVT buffers, whose delay is about two thirds
@@ -1446,7 +1446,7 @@ Plan and fixes
 
 The baseline meets every target but power, which is 0.02 mW over its goal,
 and its hold slack at sign-off is 0.6 ps above the goal. Each fix below acts on
-a cause that run 39 showed; rows R56 to R65 of :doc:`design_review` are the
+a cause that run 39 showed; rows R56 to R65 of `design_review <design_review.rst>`__ are the
 faults that a review of this plan found.
 
 * Power. The clock tree costs 0.66 mW more than in the wide part: the builder

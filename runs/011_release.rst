@@ -338,5 +338,5 @@ Not done
 --------
 
 No change for a release was made through the ECO stage or with the spare
-cells on this base; run 21 (:doc:`012_eco_trial`) tried the ECO stage once on
+cells on this base; run 21 (`012_eco_trial <012_eco_trial.rst>`__) tried the ECO stage once on
 it with a change that is not released. The SRAM figures remain estimates.

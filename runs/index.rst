@@ -29,7 +29,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - not run
      - not run
      - 11,350
-     - :doc:`001_sizing`
+     - `001_sizing <001_sizing.rst>`__
    * - 2
      - 2f87684
      - placement
@@ -39,7 +39,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0 (trial global route)
      - not run
      - 12,657
-     - :doc:`002_first_placement`
+     - `002_first_placement <002_first_placement.rst>`__
    * - 3
      - a58409d
      - placement
@@ -49,7 +49,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - not run
      - not run
      - 12,630
-     - :doc:`002_first_placement`
+     - `002_first_placement <002_first_placement.rst>`__
    * - 4
      - ead4589
      - sign-off
@@ -59,7 +59,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 13,173
-     - :doc:`003_routed`
+     - `003_routed <003_routed.rst>`__
    * - 5
      - e4f10e0
      - sign-off, SIGNOFF PASS
@@ -69,7 +69,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 13,173
-     - :doc:`004_signoff`
+     - `004_signoff <004_signoff.rst>`__
    * - 6
      - 96d4744
      - sign-off, SIGNOFF PASS
@@ -79,7 +79,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 13,170
-     - :doc:`005_ir_at_ss`
+     - `005_ir_at_ss <005_ir_at_ss.rst>`__
    * - 7
      - df88ace
      - sign-off, SIGNOFF PASS
@@ -89,7 +89,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 13,174
-     - :doc:`006_closure`
+     - `006_closure <006_closure.rst>`__
    * - 8
      - df05afd
      - sign-off, SIGNOFF PASS (release 1.0)
@@ -99,7 +99,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 13,174
-     - :doc:`007_release`
+     - `007_release <007_release.rst>`__
    * - 9
      - 05ba8d1
      - ECO of release 1.1 on run 7's database, sign-off (all but record passed)
@@ -109,7 +109,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 13,212
-     - :doc:`008_eco`
+     - `008_eco <008_eco.rst>`__
    * - 10
      - 54bea40
      - release 1.0 and the ECO from a clean checkout, SIGNOFF PASS for both (release 1.1)
@@ -119,7 +119,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 13,212
-     - :doc:`008_eco`
+     - `008_eco <008_eco.rst>`__
    * - 11
      - d64c420
      - ECO sign-off with its record compared, SIGNOFF PASS
@@ -129,7 +129,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 13,212
-     - :doc:`008_eco`
+     - `008_eco <008_eco.rst>`__
    * - 12
      - a500c6d
      - folded base of release 1.2 by the 1.1 flow, SIGNOFF PASS (the baseline)
@@ -139,7 +139,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 13,221
-     - :doc:`009_baseline`
+     - `009_baseline <009_baseline.rst>`__
    * - 13
      - 46c829f and later 5e7eae4, c9bfede
      - synthesis clock gates, second scan stitch; power check 54.00 mW
@@ -149,7 +149,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 12,638
-     - :doc:`010_recovery`
+     - `010_recovery <010_recovery.rst>`__
    * - 14
      - 888dc68
      - ports drawn from the 1.1 pin table; flow to GDS
@@ -159,7 +159,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 12,504
-     - :doc:`010_recovery`
+     - `010_recovery <010_recovery.rst>`__
    * - 15
      - c9bfede
      - SRAM clock lead, setup margin 15 ps; sign-off: all but the record passed, 52.40 mW
@@ -169,7 +169,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 12,418
-     - :doc:`010_recovery`
+     - `010_recovery <010_recovery.rst>`__
    * - 16
      - not kept
      - a power recovery pass after global-route repair; route stage only, no cell changed
@@ -179,7 +179,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 12,418
-     - :doc:`010_recovery`
+     - `010_recovery <010_recovery.rst>`__
    * - 17
      - 32777e4
      - synthesis with a price on power; power check 52.00 mW
@@ -189,7 +189,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 12,405
-     - :doc:`010_recovery`
+     - `010_recovery <010_recovery.rst>`__
    * - 18
      - ba13415
      - candidate with the spare cells; sign-off up to LVS, own checks passed
@@ -199,7 +199,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 12,494
-     - :doc:`011_release`
+     - `011_release <011_release.rst>`__
    * - 19
      - ba13415
      - first release run from a clean checkout; cut off by a machine stop during sign-off, no verdict
@@ -209,7 +209,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - not run
      - 12,494
-     - :doc:`011_release`
+     - `011_release <011_release.rst>`__
    * - 20
      - abc2ac8 (release 1.2 is 9dc5aa2)
      - release run from a clean checkout, SIGNOFF PASS with the goals met
@@ -219,7 +219,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 12,494
-     - :doc:`011_release`
+     - `011_release <011_release.rst>`__
    * - 21
      - 577eb64 with tests/cases/eco_trial/status_revision.patch
      - trial ECO on run 20's base (not released); sign-off's layout, timing and logic checks under --only passed
@@ -229,7 +229,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 12,496
-     - :doc:`012_eco_trial`
+     - `012_eco_trial <012_eco_trial.rst>`__
    * - 22
      - ca02e20
      - release 1.3 ECO on spare cells, first layout: sign-off's frozen check failed on the new flop as a clock sink, which the configuration then lists
@@ -239,7 +239,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0 (M2 to M5 only)
      - 0 (router)
      - 12,494
-     - :doc:`013_spare_eco`
+     - `013_spare_eco <013_spare_eco.rst>`__
    * - 23
      - ca02e20 with the sink listed
      - sign-off's logic, layout, decks and timing checks under --only: 22 passed, but 1 cell counted as removed (a tie left with no connection)
@@ -249,7 +249,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 12,494
-     - :doc:`013_spare_eco`
+     - `013_spare_eco <013_spare_eco.rst>`__
    * - 24
      - 96bb303
      - the tie keeps its net: frozen 14 of 14 with no cell added, removed, moved or resized, 24 nets rerouted; structure, routing and LVS passed; own checks passed
@@ -259,7 +259,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - not run
      - 12,494
-     - :doc:`013_spare_eco`
+     - `013_spare_eco <013_spare_eco.rst>`__
    * - 25
      - f868c6e (release 1.3 is 22b89a0)
      - release run from a clean checkout: the 1.2 base SIGNOFF PASS with its record compared, the ECO SIGNOFF PASS with [frozen] and its goals met
@@ -269,7 +269,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 12,494
-     - :doc:`013_spare_eco`
+     - `013_spare_eco <013_spare_eco.rst>`__
    * - 26
      - 004f1e3
      - baseline of the 1 GHz grade: the folded RTL with the release 1.3 flow, to GDS; sign-off's power and ir checks under --only
@@ -279,7 +279,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 12,666
-     - :doc:`014_speed_grade`
+     - `014_speed_grade <014_speed_grade.rst>`__
    * - 27
      - 004f1e3 with an SLVT tree, skew bound 20 ps (scratch copy of the flow)
      - routed; endpoint slack on the global routes and the extraction compared
@@ -289,7 +289,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - not run
      - 12,575
-     - :doc:`014_speed_grade`
+     - `014_speed_grade <014_speed_grade.rst>`__
    * - 28
      - 27 with gate cloning
      - as 27: no gate was copied
@@ -299,7 +299,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - not run
      - 12,575
-     - :doc:`014_speed_grade`
+     - `014_speed_grade <014_speed_grade.rst>`__
    * - 29
      - 27 with hold margins of 5 and 14 ps
      - routed
@@ -309,7 +309,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - not run
      - 12,521
-     - :doc:`014_speed_grade`
+     - `014_speed_grade <014_speed_grade.rst>`__
    * - 30
      - 29 with useful skew
      - as 29: no room under the skew bound
@@ -319,7 +319,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - not run
      - 12,521
-     - :doc:`014_speed_grade`
+     - `014_speed_grade <014_speed_grade.rst>`__
    * - 31
      - 29 with an LVT tree
      - routed: insertion 300.5 ps
@@ -329,7 +329,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - not run
      - 12,619
-     - :doc:`014_speed_grade`
+     - `014_speed_grade <014_speed_grade.rst>`__
    * - 32
      - 29 with an RVT tree
      - routed: insertion 341.9 ps
@@ -339,7 +339,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - not run
      - 12,650
-     - :doc:`014_speed_grade`
+     - `014_speed_grade <014_speed_grade.rst>`__
    * - 33
      - 29 without hold repair at the tree
      - routed
@@ -349,7 +349,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - not run
      - 12,482
-     - :doc:`014_speed_grade`
+     - `014_speed_grade <014_speed_grade.rst>`__
    * - 34
      - 33 with a hold margin of 12 ps
      - routed
@@ -359,7 +359,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - not run
      - 12,472
-     - :doc:`014_speed_grade`
+     - `014_speed_grade <014_speed_grade.rst>`__
    * - 35
      - 34 with the units' tables left out of synthesis's clock gating
      - to GDS
@@ -369,7 +369,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - not run
      - 12,704
-     - :doc:`014_speed_grade`
+     - `014_speed_grade <014_speed_grade.rst>`__
    * - 36
      - b9d8e66 and eb762f9 (the flag lead working)
      - to GDS; own checks passed
@@ -379,7 +379,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - not run
      - 12,696
-     - :doc:`014_speed_grade`
+     - `014_speed_grade <014_speed_grade.rst>`__
    * - 37
      - f65cfb5 (M6 and M7 at 5.4 um)
      - to GDS; own checks passed; whole sign-off: 28 passed, record not yet written
@@ -389,7 +389,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 12,698
-     - :doc:`014_speed_grade`
+     - `014_speed_grade <014_speed_grade.rst>`__
    * - 38
      - 982481e (release 2.0 is 9948df3)
      - release run from a clean checkout: every own check passed, SIGNOFF PASS mlse_1g (28 passed) with the four goals met, record written
@@ -399,7 +399,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 12,698
-     - :doc:`014_speed_grade`
+     - `014_speed_grade <014_speed_grade.rst>`__
    * - 39
      - bba0a49 (tall part, first floorplan)
      - to GDS; sign-off of slack, clocks, electrical, power, ir, goals and placement on a copy: power goal failed (59.52 mW)
@@ -409,7 +409,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 12,738
-     - :doc:`015_tall_outline`
+     - `015_tall_outline <015_tall_outline.rst>`__
    * - 40 to 46
      - bba0a49 with trial changes (SRAM lead, ``clk`` place, power pricing)
      - to GDS, each judged by the router's extraction and its power report
@@ -419,7 +419,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - not recorded
-     - :doc:`015_tall_outline`
+     - `015_tall_outline <015_tall_outline.rst>`__
    * - 47
      - e9d4c37 (tall part prices power from the clock tree stage on)
      - to GDS; sign-off of power, slack and goals on a copy: 59.117 mW
@@ -429,7 +429,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 12,754
-     - :doc:`015_tall_outline`
+     - `015_tall_outline <015_tall_outline.rst>`__
    * - 48
      - d318040
      - release run from a clean checkout: the wide part's DEF equal to run 38's, every own check passed, SIGNOFF FAIL mlse_1g_tall (27 passed; routing failed on two M4 spacing violations at the stacked input banks)
@@ -439,7 +439,7 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 2 (sign-off's routing check)
      - 12,754
-     - :doc:`015_tall_outline`
+     - `015_tall_outline <015_tall_outline.rst>`__
    * - 49
      - 1fa6ac2 (input banks 0.432 um apart; release 3.0 is a810ccd)
      - release run from a clean checkout: the wide part's DEF equal to run 38's, every own check passed, SIGNOFF PASS mlse_1g_tall: 28 passed with the four goals met, record written
@@ -449,4 +449,4 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 0
      - 12,720
-     - :doc:`015_tall_outline`
+     - `015_tall_outline <015_tall_outline.rst>`__
