@@ -105,7 +105,7 @@ $(STAMP_DIR)/route.sha: $(CTS_DB)
 $(STAMP_DIR)/finish.sha: $(ROUTE_DB)
 $(STAMP_DIR)/views.sha: $(FINAL_DB)
 
-.PHONY: all synth floorplan pdn place cts route finish views picture signoff release-layout part-signoff abutment-cases bus-report sim lint equiv early check check-cases model-cases xcheck xcheck-netlist xcheck-placed scan scan-cases registers \
+.PHONY: all synth floorplan pdn place cts route finish views picture signoff part-signoff abutment-cases bus-report sim lint equiv early check check-cases model-cases xcheck xcheck-netlist xcheck-placed scan scan-cases registers \
   views-check views-cases grade-targets grade-cases unit eco eco-base eco-signoff eco-checks eco2 eco2-signoff eco2-checks eco2-spares-cases \
   function bench-checks bench-run coverage-run mutants ci ci-steps ci-lanes tools-check FORCE
 FORCE:
@@ -142,22 +142,11 @@ $(BUILD_DIR)/spares.png: $(PLACE_DEF) flow/spares_image.tcl
 	QT_QPA_PLATFORM=offscreen IN=$(PLACE_DEF) OUT=$@ openroad -exit -no_init flow/spares_image.tcl
 
 # Release build of both parts
-# The wide part of release 2.0 is built to GDS and views and must give the layout of its release run again, which
-# its own checks then confirm. The tall part is signed off with every own check. SIGNOFF_ARGS passes options to the
-# tall part's sign-off.
+# Each part is built to GDS and views, passes every own check and is signed off, the wide part first. Each sign-off
+# needs the machine alone, so they run one after the other. SIGNOFF_ARGS passes options to both.
 signoff:
-	$(MAKE) PART=mlse_1g release-layout
+	$(MAKE) PART=mlse_1g part-signoff
 	$(MAKE) PART=mlse_1g_tall part-signoff
-
-# The part's final layout against the layout of its release run, for a part that names one
-RELEASED_DEF_SHA := $(shell scripts/part_settings $(PART_FILE) --get final_def_sha256 --default "")
-
-release-layout: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS)
-	$(MAKE) views picture
-	test -n "$(RELEASED_DEF_SHA)" || { echo "release-layout: part $(PART) names no released layout"; exit 1; }
-	echo "$(RELEASED_DEF_SHA)  $(FINAL_DEF)" | sha256sum --check
-	$(MAKE) views-check
-	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF) --part $(PART_FILE)
 
 # Full sign-off of the part and the project's own checks on its final layout
 part-signoff: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS)

@@ -8,16 +8,40 @@ source $::env(PROJECT_ROOT)/flow/reports.tcl
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 
-# Take the SRAM clock pins off the clock net
-# The tree builder would give the SRAMs a tree of their own, clocked well ahead of the registers. They are hung on the
-# register tree once it stands.
+# Return the driver of a net, or an empty string
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Take the SRAM clock gates off the clock net
+# The tree builder would give the gates a tree of their own, clocked well ahead of the registers. Each gate is hung
+# on the register tree once it stands, and its SRAM is clocked through it.
 set block [ord::get_db_block]
 set rams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  lappend rams $inst [[$pin getNet] getName]
+  set gate [net_driver [[$inst findITerm clk] getNet]]
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: the clock of [$inst getName] comes from no clock gate"
+  }
+  set pin [$gate findITerm CLK]
+  lappend rams $inst $gate [[$pin getNet] getName]
   $pin disconnect
+}
+
+# Place each SRAM gate at its SRAM's clock pin
+# The gate drives the 25 fF clock pin alone, so its output wire is kept short; legalization moves it off the macro.
+foreach {inst gate clock_net} $rams {
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  if {!$found} {
+    error "cts: no place for the clock pin of [$inst getName]"
+  }
+  $gate setLocation $x $y
 }
 
 # Build the trees from SLVT buffers, gated branches balanced against the free ones within 20 ps
@@ -133,24 +157,18 @@ proc mean_arrival {clock} {
   return [expr {$sum / $count}]
 }
 
-# Return the driver of a net, or an empty string
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 # Clock a sink ahead of the registers from a buffer of its own
 # The sink's buffer starts at the sink on the input net of the nearest leaf buffer of its clock, as a leaf would, and
 # is tried up to LEVELS levels up the tree, each time beside the buffer that drives that level; it stays on the level
 # whose arrival at SS is nearest the target. Beside the upper buffer it loads the shared net with its input pin alone,
-# and drives the wire to the sink itself, whose length can make a higher level later.
+# and drives the wire to the sink itself, whose length can make a higher level later. The arrival is read at the sink,
+# or at the pin MEASURED that the sink clocks.
 set dbu [$block getDbUnitsPerMicron]
-proc clock_ahead {inst pin_name clock target levels cell {near ""}} {
+proc clock_ahead {inst pin_name clock target levels cell {near ""} {measured ""}} {
   global block leaves dbu
+  if {$measured eq ""} {
+    set measured [$inst getName]/$pin_name
+  }
   set pin [$inst findITerm $pin_name]
   lassign [$pin getAvgXY] found x y
   if {!$found} {
@@ -182,7 +200,7 @@ proc clock_ahead {inst pin_name clock target levels cell {near ""}} {
   set buffer [net_driver [$pin getNet]]
   set input [$buffer findITerm A]
   estimate_parasitics -placement
-  set arrival [clock_report_arrival $clock ss [get_pins [$inst getName]/$pin_name]]
+  set arrival [clock_report_arrival $clock ss [get_pins $measured]]
   set tried [list [list 0 [$input getNet] [$buffer getLocation] $arrival]]
   for {set level 1} {$level <= $levels} {incr level} {
     set upper [net_driver [$input getNet]]
@@ -194,7 +212,7 @@ proc clock_ahead {inst pin_name clock target levels cell {near ""}} {
     $input connect $net
     $buffer setLocation {*}[$tap getLocation]
     estimate_parasitics -placement
-    set arrival [clock_report_arrival $clock ss [get_pins [$inst getName]/$pin_name]]
+    set arrival [clock_report_arrival $clock ss [get_pins $measured]]
     lappend tried [list $level $net [$buffer getLocation] $arrival]
   }
   set best_try [lindex $tried 0]
@@ -208,24 +226,32 @@ proc clock_ahead {inst pin_name clock target levels cell {near ""}} {
   $input connect $net
   $buffer setLocation {*}$place
   estimate_parasitics -placement
-  return [list $chosen [clock_report_arrival $clock ss [get_pins [$inst getName]/$pin_name]] [$best getName]]
+  return [list $chosen [clock_report_arrival $clock ss [get_pins $measured]] [$best getName]]
 }
 
-# Clock each SRAM 40 ps ahead of the registers at SS
+# Clock each SRAM 40 ps ahead of the registers at SS, through its gate
 # The SRAM inputs need 50 ps of hold at every corner, which took 800 to 1,400 hold buffers when the SRAMs were
-# clocked at or after the registers' mean arrival, while their setup slack at SS was 90 ps or more at 1 GHz. The
-# SRAM's clock pin takes 25 fF, as much as a leaf's registers, so its buffer is a strong one.
+# clocked at or after the registers' mean arrival, while their setup slack at SS was 90 ps or more at 1 GHz. The gate
+# that synthesis keeps is an RVT ICGx1, too weak for the SRAM's 25 fF clock pin, so it is swapped for an SLVT ICGx3
+# of the same function before its buffer is chosen. Behind the gate's own delay the SRAM needs its buffer up to five
+# levels up the tree, against three without a gate.
 set sram_lead 40.0
+set sram_gate_cell ICGx3_ASAP7_75t_SL
 set means {}
-foreach {inst clock_net} $rams {
+foreach {inst gate clock_net} $rams {
   set clock [[lindex [[$block findNet $clock_net] getBTerms] 0] getName]
   if {![dict exists $means $clock]} {
     dict set means $clock [mean_arrival $clock]
   }
   set mean [dict get $means $clock]
-  lassign [clock_ahead $inst clk $clock [expr {$mean - $sram_lead}] 3 $clock_cell_strong] levels arrival leaf
-  puts [format "cts: [$inst getName] on its own buffer %d levels above $leaf, %.1f ps from the mean at SS" \
-    $levels [expr {$arrival - $mean}]]
+  set master [[ord::get_db] findMaster $sram_gate_cell]
+  if {$master eq "NULL" || ![$gate swapMaster $master]} {
+    error "cts: [$gate getName] cannot take $sram_gate_cell"
+  }
+  lassign [clock_ahead $gate CLK $clock [expr {$mean - $sram_lead}] 5 $clock_cell_strong "" [$inst getName]/clk] \
+    levels arrival leaf
+  puts [format "cts: [$inst getName] through [$gate getName] on its own buffer %d levels above $leaf, %.1f ps from the\
+mean at SS" $levels [expr {$arrival - $mean}]]
 }
 
 # Clock each unit's block-start flag ahead of its add-compare-select registers at SS

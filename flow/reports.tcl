@@ -36,6 +36,31 @@ proc report_stage_timing {report} {
   report_clock_latency -digits 1 >> $report
   report_heading $report "Slew, capacitance and fanout violations"
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_sram_gates $report
+}
+
+# Write the enable checks of each SRAM's clock gate to a file
+proc report_sram_gates {report} {
+  global corners
+  report_heading $report "SRAM clock gates, enable setup at [lindex $corners 0] and hold at [lindex $corners end]"
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "reports: the clock of [$inst getName] has no driver"
+    }
+    set output [open $report a]
+    puts $output "[$inst getName] through [$gate getName] ([[$gate getMaster] getName])"
+    close $output
+    set pin [get_pins [$gate getName]/ENA]
+    report_checks -to $pin -path_delay max -scenes [lindex $corners 0] -format end -digits 1 >> $report
+    report_checks -to $pin -path_delay min -scenes [lindex $corners end] -format end -digits 1 >> $report
+  }
 }
 
 # Write the area, the cell count and the buffers and inverters by size to a file

@@ -168,9 +168,12 @@ module mlse
   );
 
   // Input banks and block scatter
-  mlse_scatter u_scatter (
+  mlse_scatter #(
+    .SRAM_CLOCK_GATES (1'b1)
+  ) u_scatter (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .stream_clear  (stream_clear),
     .packed_valid  (packed_valid),
     .packed_ready  (packed_ready),
@@ -235,10 +238,12 @@ module mlse
 
   // Traceback, one engine per survivor bank
   mlse_traceback #(
-    .LOCAL_UNITS (UNITS_EVEN)
+    .LOCAL_UNITS      (UNITS_EVEN),
+    .SRAM_CLOCK_GATES (1'b1)
   ) u_traceback0 (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .stream_clear (stream_clear),
     .sv_valid     (even_sv_valid),
     .sv_addr      (even_sv_addr),
@@ -257,10 +262,12 @@ module mlse
   );
 
   mlse_traceback #(
-    .LOCAL_UNITS (UNITS_ODD)
+    .LOCAL_UNITS      (UNITS_ODD),
+    .SRAM_CLOCK_GATES (1'b1)
   ) u_traceback1 (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .stream_clear (stream_clear),
     .sv_valid     (odd_sv_valid),
     .sv_addr      (odd_sv_addr),
@@ -279,9 +286,12 @@ module mlse
   );
 
   // Output reorder and decision ports
-  mlse_reorder u_reorder (
+  mlse_reorder #(
+    .SRAM_CLOCK_GATES (1'b1)
+  ) u_reorder (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .stream_clear   (stream_clear),
     .ob_request     (ob_request),
     .ob_tag         (ob_tag),

@@ -2,9 +2,12 @@
 
 module mlse_reorder
   import mlse_pkg::*;
-(
+#(
+  parameter bit SRAM_CLOCK_GATES = 1'b0
+) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             stream_clear,
 
   input  logic [1:0]       ob_request,
@@ -34,6 +37,9 @@ module mlse_reorder
   logic        read_go;
   logic        read_last;
   logic [63:0] read_data;
+  logic        buffer_access;
+  logic        buffer_clock_enable;
+  logic        buffer_clk;
 
   logic            write_engine;
   logic            write_priority;
@@ -124,9 +130,47 @@ module mlse_reorder
     end
   end
 
+  // Gate the buffer's clock by its access
+  // The unit testbenches elaborate this module alone, without the clock gate's files, and give the buffer the free
+  // clock. The block's top always gates it.
+  assign buffer_access = read_go || write_go;
+  assign buffer_clock_enable = buffer_access;
+
+  if (SRAM_CLOCK_GATES) begin : g_buffer_gate
+    mlse_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (buffer_clock_enable),
+      .scan_en   (scan_en),
+      .gated_clk (buffer_clk)
+    );
+
+`ifndef SYNTHESIS
+    // Check that the SRAM sees an edge in exactly its access cycles
+    logic access_seen;
+    logic edge_seen;
+
+    always @(posedge clk) begin
+      access_seen <= buffer_access === 1'b1;
+    end
+
+    always @(posedge buffer_clk) begin
+      edge_seen <= 1'b1;
+    end
+
+    always @(negedge clk) begin
+      if (rst === 1'b0 && scan_en === 1'b0 && edge_seen !== access_seen) begin
+        $error("mlse_reorder: SRAM clock edge %0s an access", access_seen ? "missing in" : "without");
+      end
+      edge_seen <= 1'b0;
+    end
+`endif
+  end else begin : g_buffer_free
+    assign buffer_clk = clk;
+  end
+
   mlse_sram u_ob (
-    .clk   (clk),
-    .ce    (read_go || write_go),
+    .clk   (buffer_clk),
+    .ce    (buffer_access),
     .we    (!read_go),
     .addr  (read_go ? read_addr : write_addr),
     .wdata (ob_data[write_engine]),

@@ -2,9 +2,12 @@
 
 module mlse_scatter
   import mlse_pkg::*;
-(
+#(
+  parameter bit SRAM_CLOCK_GATES = 1'b0
+) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 stream_clear,
   input  logic                 packed_valid,
   output logic                 packed_ready,
@@ -77,6 +80,8 @@ module mlse_scatter
   logic [BANKS-1:0]             bank_slot_q;
   logic [BANKS-1:0][63:0]       bank_wdata;
   logic [BANKS-1:0][63:0]       bank_rdata;
+  logic [BANKS-1:0]             bank_clock_enable;
+  logic [BANKS-1:0]             bank_clk;
 
   units_t                       request_q;
   units_t                       outstanding_q;
@@ -249,8 +254,47 @@ module mlse_scatter
     end
   end
 
+  // Gate each bank's clock by its enable
+  // The unit testbenches elaborate this module alone, without the clock gate's files, and give the banks the free
+  // clock. The block's top always gates them.
+  assign bank_clock_enable = bank_enable_q;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_clock
+    if (SRAM_CLOCK_GATES) begin : g_gate
+      mlse_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (bank_clock_enable[b]),
+        .scan_en   (scan_en),
+        .gated_clk (bank_clk[b])
+      );
+
+`ifndef SYNTHESIS
+      // Check that the SRAM sees an edge in exactly its access cycles
+      logic access_seen;
+      logic edge_seen;
+
+      always @(posedge clk) begin
+        access_seen <= bank_enable_q[b] === 1'b1;
+      end
+
+      always @(posedge bank_clk[b]) begin
+        edge_seen <= 1'b1;
+      end
+
+      always @(negedge clk) begin
+        if (rst === 1'b0 && scan_en === 1'b0 && edge_seen !== access_seen) begin
+          $error("mlse_scatter: bank %0d clock edge %0s an access", b, access_seen ? "missing in" : "without");
+        end
+        edge_seen <= 1'b0;
+      end
+`endif
+    end else begin : g_free
+      assign bank_clk[b] = clk;
+    end
+  end
+
   mlse_sram u_ib0 (
-    .clk   (clk),
+    .clk   (bank_clk[0]),
     .ce    (bank_enable_q[0]),
     .we    (bank_write_q[0]),
     .addr  (bank_address_q[0]),
@@ -259,7 +303,7 @@ module mlse_scatter
   );
 
   mlse_sram u_ib1 (
-    .clk   (clk),
+    .clk   (bank_clk[1]),
     .ce    (bank_enable_q[1]),
     .we    (bank_write_q[1]),
     .addr  (bank_address_q[1]),
@@ -268,7 +312,7 @@ module mlse_scatter
   );
 
   mlse_sram u_ib2 (
-    .clk   (clk),
+    .clk   (bank_clk[2]),
     .ce    (bank_enable_q[2]),
     .we    (bank_write_q[2]),
     .addr  (bank_address_q[2]),
@@ -277,7 +321,7 @@ module mlse_scatter
   );
 
   mlse_sram u_ib3 (
-    .clk   (clk),
+    .clk   (bank_clk[3]),
     .ce    (bank_enable_q[3]),
     .we    (bank_write_q[3]),
     .addr  (bank_address_q[3]),

@@ -1,10 +1,12 @@
 // Survivor bank and traceback engine
 
 module mlse_traceback #(
-  parameter int LOCAL_UNITS = 3
+  parameter int LOCAL_UNITS = 3,
+  parameter bit SRAM_CLOCK_GATES = 1'b0
 ) (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         scan_en,
   input  logic                         stream_clear,
 
   input  logic [LOCAL_UNITS-1:0]       sv_valid,
@@ -65,6 +67,9 @@ module mlse_traceback #(
   logic       read_last;
   logic       job_start;
   logic [63:0] read_data;
+  logic        bank_access;
+  logic        bank_clock_enable;
+  logic        bank_clk;
 
   logic       fetch_valid;
   logic [3:0] fetch_word;
@@ -195,9 +200,47 @@ module mlse_traceback #(
     end
   end
 
+  // Gate the bank's clock by its access
+  // The unit testbenches elaborate this module alone, without the clock gate's files, and give the bank the free
+  // clock. The block's top always gates it.
+  assign bank_access = write_valid || read_go;
+  assign bank_clock_enable = bank_access;
+
+  if (SRAM_CLOCK_GATES) begin : g_bank_gate
+    mlse_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (bank_clock_enable),
+      .scan_en   (scan_en),
+      .gated_clk (bank_clk)
+    );
+
+`ifndef SYNTHESIS
+    // Check that the SRAM sees an edge in exactly its access cycles
+    logic access_seen;
+    logic edge_seen;
+
+    always @(posedge clk) begin
+      access_seen <= bank_access === 1'b1;
+    end
+
+    always @(posedge bank_clk) begin
+      edge_seen <= 1'b1;
+    end
+
+    always @(negedge clk) begin
+      if (rst === 1'b0 && scan_en === 1'b0 && edge_seen !== access_seen) begin
+        $error("mlse_traceback: SRAM clock edge %0s an access", access_seen ? "missing in" : "without");
+      end
+      edge_seen <= 1'b0;
+    end
+`endif
+  end else begin : g_bank_free
+    assign bank_clk = clk;
+  end
+
   mlse_sram u_sb (
-    .clk   (clk),
-    .ce    (write_valid || read_go),
+    .clk   (bank_clk),
+    .ce    (bank_access),
     .we    (write_valid),
     .addr  (write_valid ? write_addr : {active_unit, active_slot, active_word}),
     .wdata (write_data),

@@ -1,14 +1,18 @@
-# Sign-off configuration of the flat block, 1 GHz speed grade (release 2.0)
+# Sign-off configuration of the flat block, 1 GHz speed grade in the wide outline
 
 include = "signoff/mlse_1g.limits.toml"
 name = "mlse_1g"
 design = "design.json"
 patience = 3
 
+# Build folder of the part; -D build=FOLDER signs off a copy kept elsewhere
+[vars]
+build = "build/mlse"
+
 [files]
-synth = "build/mlse/synth/mlse.v"
-def = "build/mlse/final/mlse.def"
-gds = "build/mlse/final/mlse.gds"
+synth = "$build/synth/mlse.v"
+def = "$build/final/mlse.def"
+gds = "$build/final/mlse.gds"
 
 [[mode]]
 name = "func"
@@ -95,8 +99,14 @@ corner = "SS"
 sources.VDD = [["M9", 40.340, 6.350], ["M9", 88.940, 6.350], ["M9", 142.940, 6.350], ["M9", 191.540, 6.350], ["M9", 40.340, 56.350], ["M9", 88.940, 56.350], ["M9", 142.940, 56.350], ["M9", 191.540, 56.350], ["M9", 40.340, 106.350], ["M9", 88.940, 106.350], ["M9", 142.940, 106.350], ["M9", 191.540, 106.350]]
 sources.VSS = [["M9", 16.040, 31.350], ["M9", 64.640, 31.350], ["M9", 113.240, 31.350], ["M9", 167.240, 31.350], ["M9", 16.040, 81.350], ["M9", 64.640, 81.350], ["M9", 113.240, 81.350], ["M9", 167.240, 81.350], ["M9", 16.040, 131.350], ["M9", 64.640, 131.350], ["M9", 113.240, 131.350], ["M9", 167.240, 131.350]]
 
-# Release 2.0: the 1 GHz grade, with slack kept for the next change
-# Power is release 1.2's measured 57.8 pJ a cycle at 1 GHz plus 3% for the speed; area is release 1.2's bound plus 5%.
+# Deliberate fault of the SRAM clock gates: input bank 0's gate stays closed in some of its writes
+# The tall part's configuration plants the other fault, a gate open in idle cycles.
+[[fault]]
+patch = "tests/cases/fault_bank_gate_closed.patch"
+fails = "bench"
+
+# Release 4.0: the 1 GHz grade with the SRAM clocks gated by their accesses
+# Power is release 3.0's 58.9 mW less most of the SRAM clock-pin energy of idle cycles; area is release 2.0's bound.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
@@ -107,7 +117,7 @@ min = 0.010
 
 [[goal]]
 figure = "power_mw"
-max = 59.5
+max = 50.0
 
 [[goal]]
 figure = "cell_area_um2"

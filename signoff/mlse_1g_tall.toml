@@ -1,4 +1,4 @@
-# Sign-off configuration of the flat block, 1 GHz speed grade in the tall outline (release 3.0)
+# Sign-off configuration of the flat block, 1 GHz speed grade in the tall outline
 
 include = "signoff/mlse_1g_tall.limits.toml"
 name = "mlse_1g_tall"
@@ -104,7 +104,15 @@ sources.VSS = [["M9", 25.760, 25.000], ["M9", 74.360, 25.000], ["M9", 122.960, 2
 [decks]
 own = ["rules/abutment.drc"]
 
-# Release 3.0: the goals of the 1 GHz grade in the tall outline
+
+# Deliberate fault of the SRAM clock gates: the output buffer's gate stays open in idle cycles
+# The wide part's configuration plants the other fault, a gate closed in an access cycle.
+[[fault]]
+patch = "tests/cases/fault_buffer_gate_open.patch"
+fails = "bench"
+
+# Release 4.0: the 1 GHz grade with the SRAM clocks gated by their accesses
+# Power is release 3.0's 58.9 mW less most of the SRAM clock-pin energy of idle cycles; area is release 2.0's bound.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.010
@@ -115,7 +123,7 @@ min = 0.010
 
 [[goal]]
 figure = "power_mw"
-max = 59.5
+max = 50.0
 
 [[goal]]
 figure = "cell_area_um2"

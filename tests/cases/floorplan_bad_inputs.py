@@ -62,6 +62,19 @@ def widen_die(text):
     return widened
 
 
+def bypass_bank_gate(text):
+    """Clock IB2 straight from its gate's clock net, as a top that lost the gates' parameter would."""
+    pattern = re.compile(r"\( (u_scatter[./]u_ib2[./]u_ram) clk \)")
+    found = pattern.search(text)
+    if not found:
+        raise ValueError("the clock pin of IB2 not found among the nets")
+    text = text[:found.start()] + text[found.end():]
+    gate = re.search(r"\( (\S*g_bank_clock\\?\[2\\?\]\S*u_icg) CLK \)", text)
+    if not gate:
+        raise ValueError("the clock pin of IB2's gate not found among the nets")
+    return text[:gate.end()] + f" ( {found.group(1)} clk )" + text[gate.end():]
+
+
 def swap_bus_pins(text):
     """Swap the places of ahb_hwdata[0] and ahb_hwdata[1], which keeps both on their edge."""
     patterns = {}
@@ -86,6 +99,7 @@ CASES = [
     ("unfixed spares", unfix_spares, "spare cells", "placed"),
     ("die one site wider", widen_die, "footprint", "floorplan"),
     ("two AHB pins swapped", swap_bus_pins, "pin order", "placed"),
+    ("IB2 clocked past its gate", bypass_bank_gate, "SRAM clock gates", "placed"),
 ]
 
 
