@@ -150,6 +150,19 @@ model-cases: model/mlse_model_pkg.sv model/mlse_model_run.sv $(MODEL_CASES)
 	  grep -qx 'MODEL PASS' $(MODEL_DIR)/$$(basename $$case .txt).log; \
 	done
 
+# Unit benches with the SRAM clocks gated, and the same with each gate fault planted, which they must catch
+UNIT_GATED_DIR := $(BUILD_DIR)/unit_gated
+
+.PHONY: unit-gated unit-gated-cases
+unit-gated: tools/unit_gated.sh
+	tools/unit_gated.sh -b $(UNIT_GATED_DIR) -t $(THREADS)
+
+unit-gated-cases: tools/unit_gated.sh tests/cases/fault_bank_gate_closed.patch tests/cases/fault_buffer_gate_open.patch
+	tools/unit_gated.sh -b $(UNIT_GATED_DIR)_closed -t $(THREADS) -p tests/cases/fault_bank_gate_closed.patch \
+	  -m "clock edge missing in an access"
+	tools/unit_gated.sh -b $(UNIT_GATED_DIR)_open -t $(THREADS) -p tests/cases/fault_buffer_gate_open.patch \
+	  -m "clock edge without an access"
+
 # Four-state reset check of the RTL
 XCHECK_DIR := $(BUILD_DIR)/xcheck
 XCHECK_FILES := $(RTL_FILES) $(MODEL_FILES) tb/mlse_reset_x_tb.sv
