@@ -79,7 +79,7 @@ INPUTS_pdn := $(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_SHARED) $(PART_SETTINGS)
 INPUTS_place := $(PDN_DB) flow/place.tcl $(FLOW_SHARED) $(PART_SETTINGS) $(SDC_INPUTS) doc/pins_1.1.tsv
 INPUTS_cts := $(PLACE_DB) flow/cts.tcl $(FLOW_SHARED) $(PART_SETTINGS) scripts/clock_report $(SDC_INPUTS)
 INPUTS_route := $(CTS_DB) flow/route.tcl $(FLOW_SHARED) $(PART_SETTINGS) scripts/clock_report $(SDC_INPUTS)
-INPUTS_finish := $(ROUTE_DB) flow/finish.tcl $(FLOW_SHARED) $(PART_SETTINGS) scripts/clock_report $(SDC_INPUTS)
+INPUTS_finish := $(ROUTE_DB) $(BUILD_DIR)/reports/route_endpoints.tsv flow/finish.tcl $(FLOW_SHARED) $(PART_SETTINGS) scripts/clock_report $(SDC_INPUTS)
 INPUTS_views := $(FINAL_DB) flow/views.tcl $(FLOW_SHARED) $(PART_SETTINGS) constraints/func.sdc constraints/shift.sdc
 
 $(PART_SETTINGS): $(PART_FILE) scripts/part_settings
