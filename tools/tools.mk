@@ -34,7 +34,8 @@ $(ROUTE_DB): $(STAMP_DIR)/route.sha
 
 $(FINAL_DB): $(STAMP_DIR)/finish.sha
 	mkdir -p $(LOG_DIR) $(FINAL_DIR)
-	$(STAGE_ENV) IN=$(ROUTE_DB) OUT=$@ $(ROUTER) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/finish.log
+	$(STAGE_ENV) IN=$(ROUTE_DB) ENDPOINTS=$(BUILD_DIR)/reports/route_endpoints.tsv OUT=$@ $(ROUTER) flow/finish.tcl 2>&1 \
+	  | tee $(LOG_DIR)/finish.log
 
 # Hand-off views, one corner a session so that each Liberty view keeps its own corner's delays
 $(VIEWS_DIR)/stamp: $(STAMP_DIR)/views.sha
