@@ -175,6 +175,22 @@ grade-targets: $(FINAL_DB) $(FINAL_DEF)
 grade-cases: $(FINAL_DB) $(FINAL_DEF)
 	python3 tests/cases/grade_targets_bad_inputs.py --clock $(FINAL_CLOCK_REPORT) --def $(FINAL_DEF)
 
+# Static IR drop of the tall part in every slot of a column whose bump array is aligned to the column
+# The layout in IR_COLUMN_BUILD is judged as it is and never rebuilt, so that a released copy can be named there.
+# Each slot's configuration goes in its ir_column folder, each run in build/signoff/NAME_ir_column.
+IR_COLUMN_BUILD ?= $(BUILD_DIR)
+IR_COLUMN_PARALLEL ?= 3
+IR_COLUMN_THREADS ?= 2
+
+.PHONY: ir-column ir-column-cases
+ir-column:
+	test "$(PART)" = mlse_1g_tall || { echo "ir-column: only the tall part stands in a column"; exit 1; }
+	scripts/ir_column --part $(PART_FILE) --build $(IR_COLUMN_BUILD) --parallel $(IR_COLUMN_PARALLEL) \
+	  --threads $(IR_COLUMN_THREADS) $(IR_COLUMN_ARGS)
+
+ir-column-cases:
+	python3 tests/cases/ir_column_bad_inputs.py --part flow/parts/mlse_1g_tall.toml
+
 # Functional ECO on a routed base
 # ECO_BASE is a folder that holds a routed base: final/mlse.odb, final/mlse.def and the netlist synth/mlse.v that it
 # was built from. `make eco-base` fills it from this build folder, and it is never rebuilt, so the base stays as it
