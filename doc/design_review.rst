@@ -38,6 +38,12 @@ section of the specification) against the requirements alone, after the
 baseline of the tall part (run 39) and the power trials (runs 40 to 46), and
 before the candidate (run 47) and the release run (run 49)
 (``runs/015_tall_outline.rst``).
+Rows R66 to R73 come from a review of the release 4.0 plan (the SRAM clock
+gates section of the specification) against the requirements alone, after
+the RTL of the gates and before the baseline's power was known. Run 50 is the
+baseline of both parts, run 51 the wide part with the hold mend, runs 52 and
+53 the power pricing trials and the column-aligned IR analysis, and run 54 the
+release run (``runs/016_sram_clock_gates.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -771,3 +777,89 @@ before the candidate (run 47) and the release run (run 49)
        ``hclk`` and 13 buffers of the SRAMs and flags; the 303 are IB3 158,
        IB2 80, IB0 49, OB 13 and SB0 3.
      - The text.
+   * - R66
+     - The check in the plan compared each gate's enable with the SRAM's
+       access, which are one net, so a gate open in every cycle (an enable or
+       test enable stuck at 1) passes every test at a bit-exact output, and a
+       gate closed in an access cycle by anything but its enable is not seen.
+     - serious
+     - Each gated module checks in simulation that its SRAM's clock has a
+       rising edge exactly in the access cycles, watching the gated clock
+       itself. Two planted faults, one of each kind, must fail.
+     - ``make unit-gated-cases`` (CI): the closed bank gate fails the scatter
+       bench, the open buffer gate the reorder and backend benches. Sign-off's
+       faults: the closed gate in the wide part's configuration, the open one
+       in the tall part's (run 54).
+   * - R67
+     - The enable budget left out the setup uncertainty, the launching
+       register's lateness and OCV on the unshared clock path, and the gate's
+       check is stricter than the SRAM's own ``ce_in`` check by the gate's
+       delay and setup time.
+     - serious
+     - The specification states the budget with all of them (some 850 ps at
+       SS), and each stage report gives every gate's enable setup slack at SS
+       and hold slack at FF with propagated clocks. The survivor banks'
+       enables come from their own flops, not from the reorder.
+     - Finishing-stage reports of run 50: setup 245.3 ps or more (OB of the
+       wide part), hold 114.2 ps or more at FF, on both parts.
+   * - R68
+     - The fallback of moving a late enable into a flop a cycle earlier would
+       close the gate at the access unless ``ce_in`` moved too, which changes
+       the traceback and reorder schedules.
+     - serious
+     - No enable is moved: the slack of R67 leaves every enable as it is, and
+       the specification says why a moved enable is no local fix.
+     - Run 50 and the release run's stage reports.
+   * - R69
+     - With ``SRAM_CLOCK_GATES`` at 0 by default every unit bench runs the free
+       clock, and a top that lost the parameter would ship ungated with no
+       test failing.
+     - serious
+     - The default stays 0, since the locked unit benches' file lists name no
+       gate files. ``make unit-gated`` runs those benches on a copy with the
+       gates on; the floorplan check requires a gate of its own, fed by
+       ``clk`` and opened by ``scan_en``, at every SRAM clock pin, and the
+       clock stage stops on an SRAM without one.
+     - ``make unit-gated`` (8 runs pass), ``make check-cases`` with an IB2
+       clocked past its gate (CI).
+   * - R70
+     - The SRAM lead moves in steps of a tree level, has no tolerance, and
+       could change after the clock stage if repair resized or moved the
+       gate or its buffer.
+     - minor
+     - Repair does not use clock gates and leaves clock nets alone, so the
+       lead holds; the stage clock reports give each SRAM's arrival. The lead
+       only saves hold buffers on SRAM inputs, so it gets no bound; those
+       buffers are counted apart.
+     - Finishing-stage clock reports of run 50: leads 26.8 to 49.1 ps (tall)
+       and 24.7 to 53.0 ps (wide) at SS; 96 and 106 hold buffers on SRAM
+       inputs.
+   * - R71
+     - After a scan shift the SRAM contents are undefined, and the registers
+       that take read data capture unknown values at the first capture edge,
+       so "no logic depends on ``rd_out``" is false in test.
+     - minor
+     - The specification names those registers (``data_q`` of the scatter,
+       the traceback's survivor word, the reorder's low and high words) and
+       says that pattern generation must treat SRAM outputs as unknown, as it
+       had to before the gates.
+     - The text. No four-state capture simulation was run.
+   * - R72
+     - The planned survivor-bank rate of 0.67 is below what the architecture
+       gives (0.375 writes and at least 0.33 reads a cycle), so the saving
+       was overstated.
+     - minor
+     - The rates are derived again (0.70 for the survivor banks, 10.7 mW in
+       all), and the measured rates of the workload replace them.
+     - Activity of run 50 over the whole workload run: IB 0.295, SB 0.588,
+       OB 0.252 accesses a cycle.
+   * - R73
+     - The IR claim and the net saving rest on figures the plan does not
+       give: the specification's 1.5 mW per macro does not fall with gating,
+       and the gates and their clock buffers still toggle in every cycle.
+     - minor
+     - Sign-off adds the 1.5 mW to each SRAM's view power, so each SRAM draws
+       at least 1.5 mW in the IR analysis; the power table lists the gates
+       apart, and the saving is taken from it.
+     - Run 50: SRAMs 30.32 to 18.51 mW (tall), gates 0.039 mW; IR VDD 1.85 to
+       1.46%, VSS 1.69 to 1.27% (tall part, slot-aligned bumps).

@@ -1487,6 +1487,218 @@ faults that a review of this plan found.
   18.3 um above the middle. After run 48 the banks of each pair moved 0.432 um
   apart (see Outline and SRAMs); the release layout (run 49) gives 58.887 mW, setup +27.3 ps and hold +11.6 ps at sign-off.
 
+SRAM clock gates
+----------------
+
+Release 4.0 gates the clock of each SRAM by its access, on both parts of the
+1 GHz grade, with the function, ports, outlines, pin plans and port budgets of
+releases 2.0 and 3.0. In release 3.0 (run 49) the seven SRAMs take 30.32 mW of
+the block's 58.89 mW on the workload at SS. Of each SRAM's 4.33 mW, 1.5 mW is
+the estimate that the specification adds per macro, and almost all of the rest
+is clock-pin energy: the kit's view charges 1.345 pJ on each edge of ``clk``,
+rising and falling, whether ``ce_in`` is high or not, so a free-running SRAM
+clock costs 2.69 mW at 1 GHz.
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+Each SRAM's clock passes a gate of its own (``mlse_clock_gate``) whose enable
+is that SRAM's access, the signal that also drives its ``ce_in``. The SRAM
+therefore sees a rising edge in exactly the cycles in which it reads or writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - gate
+     - enable
+     - planned accesses per cycle at six units
+   * - IB0 to IB3
+     - ``u_scatter.g_bank_clock[b].g_gate.u_gate``
+     - ``bank_enable_q[b]``, a flop
+     - 0.33 (one write and one read every 6 cycles)
+   * - SB0, SB1
+     - ``u_tracebackN.g_bank_gate.u_gate``
+     - ``write_valid || read_go``: a flop, and the traceback's read decision
+       from its own flops (the active flag, the word count and its OB
+       request)
+     - 0.70 (0.375 unit writes, three units a bank and one word every eight
+       steps, and at least 0.33 traceback reads)
+   * - OB
+     - ``u_reorder.g_buffer_gate.u_gate``
+     - ``read_go || write_go``: the valid bit of the read slot (one of 42,
+       selected by a 6-bit counter) or a request of either traceback engine
+     - 0.28
+
+The saving that the planned rates give is 2.69 mW times the idle share summed
+over the banks, 10.7 mW, less the power of the gates and of their clock
+buffers, which still toggle in every cycle. The measured rates and the
+estimate are given under Baseline below.
+
+Each gated module checks in simulation, in every cycle outside reset and scan
+shift, that its SRAM's clock has a rising edge exactly when the SRAM is
+accessed. The check watches the gated clock itself, so it fails on a gate that
+is closed in an access cycle and on one that is open in an idle cycle (an
+enable or test enable stuck at 1). It is written for simulation only
+(```ifndef SYNTHESIS``), so the netlists carry no trace of it, and the
+netlists' gates are covered by the equivalence proof and by the floorplan
+check below.
+
+The unit testbenches of release 2.0 elaborate the scatter, traceback and
+reorder modules alone, and their file lists name neither the gate's wrapper nor
+its cell model. Both are locked with the testbench, so the gates stand behind a
+parameter (``SRAM_CLOCK_GATES``) that is 0 by default and that the block's top
+sets to 1. With 0 the banks take the free clock, which is the behavior of
+release 3.0. ``make unit-gated`` runs the same unit testbenches on a copy of
+the RTL with the parameter at 1, the wrapper and cell model added and the test
+enable held low, and ``make unit-gated-cases`` shows them failing on two
+planted faults (a bank gate closed in some writes, the buffer gate open in idle
+cycles). A top that loses the parameter would clock an SRAM past its gate: the
+floorplan check requires every SRAM clock pin to be driven by a gate of its
+own, fed by ``clk`` and opened by ``scan_en``, and the clock stage stops on an
+SRAM without one.
+
+Timing of the gates
+~~~~~~~~~~~~~~~~~~~
+
+A gate latches its enable while its clock is low, so the enable must settle
+before the gate's clock rises. The gate is clocked ahead of its SRAM by its own
+delay (20 to 40 ps), and the SRAM about 40 ps ahead of the registers' mean
+arrival. An enable launched by a register of the tree therefore has the cycle
+less 60 to 80 ps, the 33 ps of setup uncertainty, the gate's setup time, the
+launching register's lateness over the mean and 5% of the clock path that the
+two do not share, some 850 ps at SS. The input banks' enables are flops and
+the survivor banks' enables come from their own flops through a few gates. The
+OB enable is the deepest: a 42-to-1 selection of slot valid bits, or a request
+of either traceback engine, which come from the survivor-bank corners. The
+stage reports of the clock stage, the routing stage and the finishing stage
+give each gate's enable setup slack at SS and hold slack at FF. No enable has
+to be moved: moving one into a flop a cycle earlier would need the access
+decision a cycle earlier too, which changes the traceback and reorder
+schedules. Hold at the gate's enable is easy, since the gate's clock is
+earlier than the registers that launch the enable.
+
+The clock stage keeps the method of release 2.0. Before the tree is built it
+takes each SRAM gate's clock pin off the clock net, so that the tree builder
+gives the gates no tree of their own, and places the gate at its SRAM's clock
+pin. Synthesis keeps the RVT ICGx1 of the wrapper, which is weak for the SRAM's
+25 fF clock pin, so the clock stage swaps it for an SLVT ICGx3 of the same
+function. Once the tree stands, the gate is hung on a buffer of its own, which
+starts at the gate and moves up the tree one level at a time, up to five
+levels, to the level at which the SRAM's clock pin arrives nearest 40 ps ahead
+of the mean at SS. One level is 10 to 25 ps, so the leads come out between
+about 25 and 55 ps. The gate is kept out of repair (clock gates are not used by
+repair, and the tap buffer sits on a clock net), so the lead that the clock
+stage reports holds, and the clock reports of the later stages give each
+SRAM's arrival against the mean. The lead only saves hold buffers on the SRAM
+inputs, whose setup slack is large; those buffers are counted apart from those
+of functional paths, as before.
+
+Scan shift and read data
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In scan shift ``scan_en`` opens the SRAM gates through their test enable, like
+every other gate. The SRAMs then see every shift edge with whatever ``ce_in``
+and ``we_in`` the shifting flops give, as they did in releases 2.0 and 3.0,
+whose SRAM clocks were never gated, and their contents are undefined after a
+shift in both. This keeps one rule for every gate (the floorplan stage puts
+each gate's test enable on ``scan_en``, and the floorplan check refuses any
+other), and it leaves shift mode's timing as released. Holding the SRAM gates
+closed in shift would need ``scan_en`` in each functional enable. In capture
+(``scan_en`` low) the gates follow their functional enables.
+
+An SRAM's read data changes only at a read edge. With the gate closed it holds
+the last word read, as it did in releases 2.0 and 3.0 when ``ce_in`` was low,
+and the design uses read data only in the cycle after the read (Memories). No
+logic depends on ``rd_out`` in a cycle in which its gate is closed in
+operation. After a scan shift, however, an SRAM's contents and read data are
+undefined, and the registers that take read data (the scatter's output word ``data_q``,
+the traceback's survivor word and the reorder's low and high words) capture
+unknown values at the first capture edge. Pattern generation must treat the
+SRAM outputs as unknown sources and mask those registers, as it had to in
+releases 2.0 and 3.0.
+
+Power and IR
+~~~~~~~~~~~~
+
+The saving is measured against the kit's SRAM view, which charges clock-pin
+energy on every edge. A macro that spends little energy on an idle clock edge
+would save less, so the SRAM figures stay estimates. The static IR drop is
+analysed at the workload's power: sign-off adds the specification's 1.5 mW to
+each SRAM's power from its view, so an SRAM draws at least 1.5 mW in the
+analysis whatever its gate does. The gates lower the view's share, so the
+drop near the banks should fall, but only by the part that rests on the view.
+
+Baseline
+~~~~~~~~
+
+The baseline (run 50) is the gated RTL through the released floorplans, pin
+plans, grids, spare grids and clock method of both parts, built to GDS, with
+sign-off's power and IR checks alone. Access rates are taken from the
+workload's activity, as the share of all cycles of the workload run (5,186
+cycles, start and drain included) in which the SRAM's clock pin rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - wide part
+     - tall part
+     - release 3.0 (tall, run 49)
+   * - accesses per cycle, IB0 to IB3 / SB0, SB1 / OB
+     - 0.295 / 0.588 / 0.252
+     - 0.295 / 0.588 / 0.252
+     - 1 (free clock)
+   * - SRAM power, mW: each IB / each SB / OB
+     - 2.44 / 3.22 / 2.32
+     - 2.44 / 3.22 / 2.32
+     - 4.33 each
+   * - SRAMs in all, mW
+     - 18.51
+     - 18.51
+     - 30.32
+   * - SRAM gates, mW
+     - 0.039
+     - 0.039
+     - none
+   * - power on the workload at SS, mW (goal 50.0)
+     - 47.32
+     - 47.33
+     - 58.89
+   * - enable setup slack at SS, worst gate
+     - +245.3 ps (OB)
+     - +335.0 ps (OB)
+     - none
+   * - enable hold slack at FF, worst gate
+     - +114.2 ps (IB2)
+     - +126.1 ps (IB1)
+     - none
+   * - SRAM leads at SS, router's extraction
+     - 24.7 to 53.0 ps
+     - 26.8 to 49.1 ps
+     - 35.7 to 61.0 ps
+   * - hold buffers: functional / SRAM inputs / scan hops
+     - 632 / 106 / 466
+     - 789 / 96 / 503
+     - 696 / 69 / 534
+   * - setup / hold by the router's extraction
+     - +27.8 / +8.4 ps
+     - +27.6 / +12.0 ps
+     - +21.6 / +11.9 ps
+   * - IR drop VDD / VSS at SS, slot-aligned bumps
+     - not run
+     - 1.46 / 1.27%
+     - 1.85 / 1.69%
+
+The saving that the measured rates give, 2.69 mW times the idle share summed
+over the banks, is 11.81 mW, and the SRAMs fell by exactly that. The rates are
+lower than planned because the workload run includes the start, in which the
+banks are idle, and the drain. The wide part's worst hold endpoint, a west
+input register, lost 6.1 ps from the global routes to the routed wires, and
+its hold of +8.8 ps at sign-off missed the goal of 10 ps: the finishing stage
+now mends hold at every endpoint below 11 ps by the router's extraction (run
+51).
+
 Latency
 -------
 
