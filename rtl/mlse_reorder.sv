@@ -145,23 +145,32 @@ module mlse_reorder
     );
 
 `ifndef SYNTHESIS
-    // Check that the SRAM sees an edge in exactly its access cycles
-    logic access_seen;
-    logic edge_seen;
+    // Check that the SRAM sees an edge in exactly its access cycles, once a reset has defined the state
+    logic        armed;
+    logic        access_seen;
+    int unsigned edges;
+    int unsigned edges_checked;
+
+    initial begin
+      armed = 1'b0;
+    end
 
     always @(posedge clk) begin
       access_seen <= buffer_access === 1'b1;
+      if (rst === 1'b1) begin
+        armed <= 1'b1;
+      end
     end
 
     always @(posedge buffer_clk) begin
-      edge_seen <= 1'b1;
+      edges <= edges + 1;
     end
 
     always @(negedge clk) begin
-      if (rst === 1'b0 && scan_en === 1'b0 && edge_seen !== access_seen) begin
+      if (armed && rst === 1'b0 && scan_en === 1'b0 && (edges != edges_checked) != access_seen) begin
         $error("mlse_reorder: SRAM clock edge %0s an access", access_seen ? "missing in" : "without");
       end
-      edge_seen <= 1'b0;
+      edges_checked <= edges;
     end
 `endif
   end else begin : g_buffer_free
