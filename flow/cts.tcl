@@ -58,9 +58,8 @@ set clock_cell_flag BUFx4_ASAP7_75t_SL
 estimate_parasitics -placement
 
 # Price power in the tree and in every repair after it, where the part asks for it
-# In the tall outline the builder makes a deeper tree than in the wide one, 0.66 mW dearer at SS (run 39). The tree
-# is built on a vectorless estimate of power, and the repairs that follow, here and in the routing stage, weigh 1% of
-# power as 1% of area, a setting that the database keeps.
+# The tree is built on a vectorless estimate of power, and the repairs that follow, here and in the routing stage,
+# weigh 1% of power as 1% of area, a setting that the database keeps. Each part file gives its measured reason.
 if {$part(clock.price_power)} {
   set_power_test -vectorless
   set_opt_config -area_per_power 1
