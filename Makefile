@@ -157,12 +157,15 @@ part-signoff: $(FINAL_DB) $(FINAL_DEF) $(FINAL_GDS)
 	scripts/check_floorplan --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF) --part $(PART_FILE)
 	scripts/slvt_share $(FINAL_DEF)
 	$(MAKE) grade-targets grade-cases final-report bus-report
-	$(MAKE) abutment-cases
+	$(if $(ABUTS),$(MAKE) abutment-cases,@echo "part-signoff: $(PART) abuts no copy, so the abutment cases do not run")
 	$(MAKE) eco2-spares-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # Abutment rule on the final GDS, which must be clean, and on bad copies, each of which it must fail
-# Sign-off's drc runs the same rule on the tall part.
+# Sign-off's drc runs the same rule on a part whose configuration lists it, the tall part; the wide part's M9 straps
+# run to its edges and no copy abuts it north or south.
+ABUTS := $(shell grep -q '"rules/abutment.drc"' $(SIGNOFF_CONFIG) && echo yes)
+
 abutment-cases: $(FINAL_GDS)
 	python3 tests/cases/abutment_bad_inputs.py --gds $(FINAL_GDS) --work $(BUILD_DIR)/abutment
 
