@@ -450,3 +450,43 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 12,720
      - `015_tall_outline <015_tall_outline.rst>`__
+   * - 50
+     - 7b6c939 (SRAM clock gates), both parts
+     - to GDS; sign-off of power and IR on each part and of slack on the wide part: 47.318 mW (wide), 47.331 mW (tall); the wide part's hold +8.8 ps, under its goal
+     - wide +33.4 (sign-off; +27.8 by the router's extraction), tall +27.6 (router)
+     - 0
+     - wide +8.8 (FF, sign-off), tall +12.0 (router)
+     - 0
+     - 0
+     - 12,457 (wide), 12,435 (tall)
+     - `016_sram_clock_gates <016_sram_clock_gates.rst>`__
+   * - 51
+     - fa32ad3 (hold mend after routing), both parts
+     - to GDS; sign-off of slack, electrical and routing on copies of both parts
+     - wide +33.4, tall +31.9 (sign-off)
+     - 0
+     - wide +12.1, tall +11.0 (FF, sign-off)
+     - 0
+     - 0 (sign-off's routing check on both parts)
+     - 12,457 (wide), 12,435 (tall)
+     - `016_sram_clock_gates <016_sram_clock_gates.rst>`__
+   * - 52
+     - fa32ad3 with the other power pricing on each part (trial part files, not committed)
+     - to GDS; sign-off of power on each, slack on the wide part: wide priced 46.720 mW, tall not priced 47.548 mW
+     - wide priced +24.6 (sign-off), tall not priced +25.5 (router)
+     - 0
+     - wide priced +9.6 (FF, sign-off), tall not priced +11.2 (router)
+     - 0
+     - 0
+     - not recorded
+     - `016_sram_clock_gates <016_sram_clock_gates.rst>`__
+   * - 53
+     - fa32ad3, the tall part's layout of run 51
+     - sign-off's ir alone with the column-aligned bump array of slots 8 and 10
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 12,435
+     - `016_sram_clock_gates <016_sram_clock_gates.rst>`__
