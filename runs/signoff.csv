@@ -24,38 +24,38 @@ mlse_1g,bench_latency_max_cycles,996
 mlse_1g,bench_steady_end_ns,1257
 mlse_1g,bench_steady_start_ns,745
 mlse_1g,bench_symbols_per_cycle_per_unit,0.75
-mlse_1g,cell_area_um2,10081.6
+mlse_1g,cell_area_um2,10100.1
 mlse_1g,core_area_um2,26685.3
 mlse_1g,die_area_um2,28441.9
 mlse_1g,excepted_endpoints,48
 mlse_1g,exceptions,22
-mlse_1g,hold_slack_ns,0.012235
+mlse_1g,hold_slack_ns,0.012066
 mlse_1g,max_delays_ns,1
 mlse_1g,period_ns,1
-mlse_1g,power_mw,59.0173
-mlse_1g,setup_slack_ns,0.036124
-mlse_1g,synth_cells,60035
-mlse_1g,timed_endpoints,48217
-mlse_1g,wire_length_um,412587
+mlse_1g,power_mw,47.3186
+mlse_1g,setup_slack_ns,0.033377
+mlse_1g,synth_cells,60001
+mlse_1g,timed_endpoints,48231
+mlse_1g,wire_length_um,415183
 mlse_1g_tall,bench_cycles,5186
 mlse_1g_tall,bench_latency_first_max_cycles,981
 mlse_1g_tall,bench_latency_max_cycles,996
 mlse_1g_tall,bench_steady_end_ns,1257
 mlse_1g_tall,bench_steady_start_ns,745
 mlse_1g_tall,bench_symbols_per_cycle_per_unit,0.75
-mlse_1g_tall,cell_area_um2,10101.4
+mlse_1g_tall,cell_area_um2,10117.5
 mlse_1g_tall,core_area_um2,26973.4
 mlse_1g_tall,die_area_um2,28441.9
 mlse_1g_tall,excepted_endpoints,48
 mlse_1g_tall,exceptions,22
-mlse_1g_tall,hold_slack_ns,0.011555
+mlse_1g_tall,hold_slack_ns,0.011032
 mlse_1g_tall,max_delays_ns,1
 mlse_1g_tall,period_ns,1
-mlse_1g_tall,power_mw,58.8866
-mlse_1g_tall,setup_slack_ns,0.027312
-mlse_1g_tall,synth_cells,60035
-mlse_1g_tall,timed_endpoints,48217
-mlse_1g_tall,wire_length_um,399275
+mlse_1g_tall,power_mw,47.3309
+mlse_1g_tall,setup_slack_ns,0.031935
+mlse_1g_tall,synth_cells,60001
+mlse_1g_tall,timed_endpoints,48231
+mlse_1g_tall,wire_length_um,406453
 mlse_eco1,bench_cycles,5158
 mlse_eco1,bench_latency_first_max_cycles,981
 mlse_eco1,bench_latency_max_cycles,996
