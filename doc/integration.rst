@@ -15,6 +15,69 @@ that run 7 did not measure say where they come from. The kit's SRAM has a
 timing view for the typical corner only and an empty layout. Every figure that
 rests on them is marked as an estimate.
 
+Release 4.0, the SRAM clock gates
+---------------------------------
+
+Release 4.0 gates the clock of each SRAM by its access on both parts of the 1
+GHz grade. The function, register map, clocks, outlines, pins, port budgets,
+feed points and scan ports are those of releases 2.0 (wide part) and 3.0 (tall
+part), so a lane takes either part as before. Figures are those of run 54, the
+release run of both parts, unless a line says otherwise. Take the tall part's
+hand-off views from ``build/mlse_tall/views`` and the wide part's from
+``build/mlse/views`` (``make PART=mlse_1g``).
+
+What changes for the lane:
+
+* Power: one tall copy takes 47.33 mW on the workload at SS and a column of
+  14 copies 662.6 mW; one wide copy takes 47.32 mW and 14 copies 662.5 mW.
+  The seven SRAMs' estimate is 18.51 mW of a tall copy and 18.51 mW of a wide
+  one, against 30.32 mW in releases 2.0 and 3.0.
+* SRAM clocks: each SRAM is clocked through a clock gate of its own, enabled
+  in exactly the cycles in which that SRAM is accessed. Over the workload run
+  an input bank is accessed in 29.5% of the cycles, a survivor bank in 58.8%
+  and the output buffer in 25.2%. The gates are placed at the SRAMs' clock
+  pins, and each SRAM's clock arrives 25 to 53 ps ahead of the mean register
+  arrival at SS (tall part 26.8 to 49.1 ps, wide part 24.7 to 53.0 ps, by the
+  router's extraction). The saving rests on the kit's SRAM view, which charges
+  clock-pin energy on every edge; a macro with little energy on an idle edge
+  saves less.
+* Scan: ``scan_en`` opens the SRAM gates in shift, as every other gate, so
+  the SRAMs see the shift edges and their contents are undefined after a
+  shift, as before. The registers that take SRAM read data (the scatter's
+  ``data_q``, the traceback's survivor word, the reorder's low and high words)
+  capture unknown values at the first capture edge and must be masked in
+  pattern generation. The chains keep their ports and lengths; generate the
+  patterns from each part's netlist.
+* Clock: the mean insertion of ``clk`` at SS is 252.4 ps in the tall part and
+  240.6 ps in the wide part by the router's extraction; balance the lane's
+  clock to the part that it takes.
+* IR drop of the tall part with the lane's bump array aligned to the column
+  (own runs of sign-off's ir on the release layout): slot k sees the array
+  shifted up by (-206.55 k) mod 50 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot of the column
+     - shift
+     - VDD drop at SS
+     - VSS drop at SS
+   * - 0 (the slot-aligned case)
+     - 0.00 um
+     - 1.46% (SB1)
+     - 1.27% (SB0)
+   * - 8
+     - 47.60 um
+     - 2.03% (SB1)
+     - 1.17% (SB1)
+   * - 10
+     - 34.50 um
+     - 1.59% (SB1)
+     - 1.37% (SB0)
+
+Slots 8 and 10 are the worst of each rail at the corners where the drop
+peaks. The other eleven shifts were not analysed.
+
 Release 3.0, the tall part
 --------------------------
 

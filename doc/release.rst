@@ -14,20 +14,27 @@ signed it off.
      - commit
      - sign-off configuration
      - rebuild from a checkout of the commit
+   * - 4.0
+     - 1 GHz, SRAM clocks gated
+     - 206.55 x 137.70 and 137.70 x 206.55
+     - ``c45195d``
+     - ``signoff/mlse_1g.toml``, ``signoff/mlse_1g_tall.toml``
+     - ``make signoff`` (both parts signed off; views in
+       ``build/mlse/views`` and ``build/mlse_tall/views``)
    * - 3.0
      - 1 GHz
      - 137.70 x 206.55
      - ``a810ccd``
      - ``signoff/mlse_1g_tall.toml``
-     - ``make signoff`` (both parts; the tall part's views in
-       ``build/mlse_tall/views``)
+     - ``make signoff`` in a checkout of ``a810ccd`` (both parts; the tall
+       part's views in ``build/mlse_tall/views``)
    * - 2.0
      - 1 GHz
      - 206.55 x 137.70
      - ``9948df3``
      - ``signoff/mlse_1g.toml``
-     - ``make signoff`` (views in ``build/mlse/views``); at release 3.0,
-       ``make PART=mlse_1g finish views``
+     - ``make signoff`` in a checkout of ``9948df3`` (views in
+       ``build/mlse/views``)
    * - 1.3
      - 900 MHz
      - 206.55 x 137.70
@@ -64,6 +71,28 @@ full and passes every check but the lock. The 1.1 views were rebuilt this way
 from a clean checkout of ``d64c420`` on the day of release 1.2, and their LEF
 is the source of ``doc/pins_1.1.tsv``.
 
+Release 4.0
+-----------
+
+Release 4.0 of IRURTZUN-MLSE is commit ``c45195d``: both parts of the
+1 GHz grade with the clock of each SRAM gated by its access. The tall part has
+the outline, floorplan, pins, grid and spare grid of release 3.0, and the wide
+part those of release 2.0. The limits are ``signoff/mlse_1g.limits.toml`` and
+``signoff/mlse_1g_tall.limits.toml`` (locked), unchanged, and each part's
+configuration adds the goals of the release: setup at least +10 ps at SS, hold
+at least +10 ps at FF, at most 50.0 mW on the workload and at most 10,680 um2
+of cells. Run 54 built both from a clean checkout of ``a30811d``, whose build
+inputs it shares, with ``make signoff THREADS=8 SIGNOFF_ARGS=--record``: every
+own check passed on both parts, and sign-off ended ``SIGNOFF PASS mlse_1g: 29 passed`` and
+``SIGNOFF PASS mlse_1g_tall: 29 passed``. The hand-off views are in ``build/mlse/views`` (wide) and
+``build/mlse_tall/views`` (tall), and the pin tables are ``doc/pins_1.1.tsv``
+and ``doc/pins_tall.tsv``. `integration <integration.rst>`__ gives what the
+lane needs.
+
+Releases 2.0 and 3.0 rebuild from their own commits. At the head, ``make
+signoff`` no longer compares the wide part's DEF with run 38's: the gates
+change both layouts.
+
 Release 3.0
 -----------
 
@@ -80,9 +109,11 @@ The hand-off views of the tall part are in ``build/mlse_tall/views``, and its
 pin table is ``doc/pins_tall.tsv``. `integration <integration.rst>`__ gives what the lane
 needs for it.
 
-The wide part of release 2.0 stays a product: at the head, ``make
-PART=mlse_1g`` builds it in ``build/mlse`` from ``flow/parts/mlse_1g.toml``,
-and ``make signoff`` checks its DEF against run 38's.
+At release 3.0 the wide part of release 2.0 stayed a product: ``make
+PART=mlse_1g`` built it in ``build/mlse`` from ``flow/parts/mlse_1g.toml``,
+and ``make signoff`` checked its DEF against run 38's. From release 4.0 on
+both parts carry the SRAM clock gates, so releases 2.0 and 3.0 rebuild from
+their own commits.
 
 Release 2.0
 -----------

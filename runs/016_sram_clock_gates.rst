@@ -212,3 +212,98 @@ gaps at the other corner of each rail.
 
 A first run of slot 8 beside two other simulator builds was killed for memory
 (its compiler process took 17 GB) and ran again alone with one other run.
+
+Run 54: release run
+-------------------
+
+A clean checkout of a30811d with the locked limits beside it, ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` (193 minutes for the whole call, the
+machine otherwise idle but for the end of run 53's last IR run in its first
+minutes). Both final DEFs equal those of the working folder that runs 51 to
+53 judged (wide sha 3e2e261d, tall sha a41b5922). Every own check passed on
+both parts, and sign-off ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS mlse_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS mlse_1g_tall: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Each configuration's planted gate fault failed the bench (``faults``), and
+mutants, coverage, gate-level benches and the abutment rule (tall part) passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (wide, run 38)
+     - release 3.0 (tall, run 49)
+     - release 4.0 wide
+     - release 4.0 tall
+   * - setup at SS (sign-off)
+     - +36.1 ps
+     - +27.3 ps
+     - +33.4 ps
+     - +31.9 ps
+   * - hold at FF (sign-off)
+     - +12.2 ps
+     - +11.6 ps
+     - +12.1 ps (FF)
+     - +11.0 ps (FF)
+   * - power on the workload at SS
+     - 59.02 mW
+     - 58.89 mW
+     - 47.32 mW
+     - 47.33 mW
+   * - SRAMs: IB0 to IB3 / SB0, SB1 / OB (mW)
+     - 4.33 each
+     - 4.33 each
+     - 2.44, 2.44, 2.44, 2.44 / 3.22, 3.22 / 2.32
+     - 2.44, 2.44, 2.43, 2.44 / 3.22, 3.22 / 2.32
+   * - cell area
+     - 10,081.6 um2
+     - 10,101.4 um2
+     - 10,100.1 um2
+     - 10,117.5 um2
+   * - mean insertion of ``clk`` at SS (router / sign-off)
+     - 242.7 / 242.5 ps
+     - 263.0 / 261.8 ps
+     - 240.6 / 240.2 ps
+     - 252.4 / 252.6 ps
+   * - hold buffers (functional, SRAM inputs, scan hops)
+     - 595, 39, 375
+     - 696, 69, 534
+     - 633, 106, 467
+     - 789, 96, 503
+   * - IR drop at SS, VDD and VSS (slot-aligned bumps)
+     - 1.92%, 2.12%
+     - 1.85%, 1.69%
+     - VDD 1.26%, VSS 1.65% at SS
+     - VDD 1.46%, VSS 1.27% at SS
+   * - IR drop, bumps aligned to the column (worst of slots 0, 8, 10)
+     - not in a column
+     - not analysed
+     - not in a column
+     - VDD 2.03% (slot 8), VSS 1.37% (slot 10)
+   * - SLVT share
+     - 21.74%
+     - 18.77%
+     - 19.77%
+     - 19.77%
+   * - port registers from the mean (sign-off, worst)
+     - 17.8 ps
+     - 7.7 ps
+     - 8.7 ps (sign-off, worst over the corners)
+     - 8.6 ps (sign-off, worst over the corners)
+   * - worst setup path (sign-off)
+     - add-compare-select loop, ``g_unit[4]``
+     - add-compare-select loop, ``g_unit[0]``
+     - add-compare-select loop, ``g_unit[2]`` decision 3 to history 7
+     - block-start flag of ``g_unit[5]`` into its add-compare-select registers (metric 18)
+   * - worst hold path at FF (sign-off)
+     - not recorded here
+     - traceback queue into ``g_unit[2]``
+     - ``u_scatter`` queue into IB2 ``wd_in[50]``
+     - ``g_unit[0]`` ``block_tag[3]`` into ``next_tag[1]`` (scan input)
+
+The layout pictures of both parts are ``doc/img/layout.png`` (wide) and
+``doc/img/layout_tall.png`` (tall).

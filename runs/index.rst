@@ -490,3 +490,13 @@ standard-cell area reported by the placement stage, SRAMs included.
      - not judged
      - 12,435
      - `016_sram_clock_gates <016_sram_clock_gates.rst>`__
+   * - 54
+     - a30811d (release 4.0 is c45195d)
+     - release run from a clean checkout: every own check passed on both parts, SIGNOFF PASS mlse_1g: 29 passed, then SIGNOFF PASS mlse_1g_tall: 29 passed, each with its four goals met, record written
+     - wide +33.4, tall +31.9 (sign-off)
+     - 0
+     - wide +12.1, tall +11.0 (FF, sign-off)
+     - 0
+     - 0
+     - 12,457 (wide), 12,435 (tall)
+     - `016_sram_clock_gates <016_sram_clock_gates.rst>`__
