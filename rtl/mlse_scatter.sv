@@ -270,17 +270,21 @@ module mlse_scatter
 
 `ifndef SYNTHESIS
       // Check that the SRAM sees an edge in exactly its access cycles, once a reset has defined the state
+      // Each cycle is judged by the reset and the test enable as they stand at the rising edge that opens it.
       logic        armed;
       logic        access_seen;
+      logic        judged;
       int unsigned edges;
       int unsigned edges_checked;
 
       initial begin
         armed = 1'b0;
+        judged = 1'b0;
       end
 
       always @(posedge clk) begin
         access_seen <= bank_enable_q[b] === 1'b1;
+        judged <= armed && rst === 1'b0 && scan_en === 1'b0;
         if (rst === 1'b1) begin
           armed <= 1'b1;
         end
@@ -291,7 +295,7 @@ module mlse_scatter
       end
 
       always @(negedge clk) begin
-        if (armed && rst === 1'b0 && scan_en === 1'b0 && (edges != edges_checked) != access_seen) begin
+        if (judged && (edges != edges_checked) != access_seen) begin
           $error("mlse_scatter: bank %0d clock edge %0s an access", b, access_seen ? "missing in" : "without");
         end
         edges_checked <= edges;
