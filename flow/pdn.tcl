@@ -24,8 +24,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # a quarter less (run 37), at 20% of M7's tracks and 11% of M6's.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
-# M8 and M9 run at half the pitch of the straps below them, since they carry the current from the bumps across the
-# block. Their width is near the layers' 2 um limit, and the spacing of 1.1 um clears the 1 um rule of wide metal.
+# M8 and M9 run at the 5.4 um pitch of M6 and M7 and carry the current from the bumps across the block. Their width
+# is near the layers' 2 um limit, and the spacing of 1.1 um clears the 1 um rule of wide metal.
 # In a column of abutted slots the M9 straps stop at the core, so that no strap meets the copy above or below it.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0 -extend_to_boundary
 if {$part(power.m9_to_edges)} {

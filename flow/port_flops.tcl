@@ -38,9 +38,9 @@ proc port_flops {bterm} {
 }
 
 # Hold each side's port flops in a strip 5 um deep along the stretch of edge that its ports may take
-# The west outputs come from the output buffer at the east edge, and only their budget of 356 ps inside the block
-# would otherwise hold their last flops near the ports. Other cells may share the strips. The ports' stretches come
-# from flow/pins.tcl, which must run first.
+# The west outputs come from the output buffer at the east edge, and only their budget of 317 ps inside the block
+# (after uncertainty) would otherwise hold their last flops near the ports. Other cells may share the strips. The
+# ports' stretches come from flow/pins.tcl, which must run first.
 set depth [expr {round(5.0 * $dbu)}]
 set margin [expr {round(2.0 * $dbu)}]
 foreach side {west east} {
