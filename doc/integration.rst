@@ -581,8 +581,8 @@ on a port path is clocked within 5.6 ps of the mean at every corner, against
 the 30 ps that the specification allows.
 
 ``hclk`` is asynchronous to ``clk``, and the lane needs no phase relation
-between them. Sign-off of run 7 found these crossings, each bounded in the
-block's constraints by ``set_max_delay`` of one ``clk`` period (1.111 ns)
+between them. Sign-off of run 7 found these crossings. Each is bounded in the
+block's constraints by ``set_max_delay`` of one ``clk`` period (1.000 ns)
 without clock latency and with no hold check.
 
 .. list-table::
@@ -610,7 +610,7 @@ without clock latency and with no hold check.
 The Liberty views time ``rst_n`` and ``hresetn`` with setup and hold arcs
 against ``clk`` and ``hclk``, because the timing model leaves out the block's
 exceptions. Both resets are asynchronous at the block, so constrain them in
-the lane as the block does, with a maximum delay of 1.111 ns without clock
+the lane as the block does, with a maximum delay of 1.000 ns without clock
 latency and no hold check.
 
 In scan shift both clock ports carry the shift clock of 10 ns (100 MHz). Run 7
@@ -655,8 +655,8 @@ interface requires of the AHB reset, and keep ``ahb_htrans`` at IDLE while
      - entry
      - exit
    * - ``rst_n``
-     - ``west_in_ready`` and both decision valids are 0 from the second
-       ``clk`` edge after ``rst_n`` is sampled low.
+     - ``west_in_ready`` and both decision valids are 0 from the first
+       ``clk`` edge after the edge that samples ``rst_n`` low.
      - The internal reset ends at the second ``clk`` edge after ``rst_n`` is
        sampled high. With ``CTRL.enable`` at 1, ``west_in_ready`` rises once
        the core has copied the 48 table entries, one per cycle.
@@ -724,15 +724,15 @@ latency that the bench run ``workload`` measured in run 7.
 
    * - decision beat
      - bound
-     - at 1.111 ns
+     - at 1.000 ns
      - workload, run 7
    * - first
      - 1093 cycles
-     - 1214.3 ns
+     - 1093.0 ns
      - 981 cycles
    * - last
      - 1108 cycles
-     - 1231.0 ns
+     - 1108.0 ns
      - 996 cycles
 
 Latencies near the bound need full input banks, as when ``west_in_valid`` is
@@ -910,7 +910,7 @@ netlist of run 7 moved 1,782 cycles through all eight chains and passed.
 Drive ``scan_en`` to 0 in functional operation. At 1 it opens every clock gate
 and holds both internal resets inactive. Both modes hold ``scan_en``
 constant, so no path from it is timed, and you must change it only while both
-clocks are stopped. After a scan session, drive ``scan_en`` to 0, apply both
+clocks are stopped, at either level. After a scan session, drive ``scan_en`` to 0, apply both
 resets and write the tables. In release 1.1 the ``hclk`` chain (chain 7) holds
 452 flops, the 48 loaded flags included, and in release 1.3 it holds 453 and
 is inverted (see Release 1.3).

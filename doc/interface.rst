@@ -20,7 +20,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.111 ns
+     - core clock, 1.000 ns
    * - ``rst_n``
      - in
      - 1
@@ -40,7 +40,8 @@ Ports
      - in
      - 1
      - ``clk``
-     - input beat valid
+     - input beat valid. Valid and data may change in any cycle, and a beat
+       transfers only at an edge where ready is 1.
    * - ``west_in_data``
      - in
      - 48
@@ -175,7 +176,10 @@ Registers
        core), bit 2 ``loaded`` (every table entry written since the AHB
        reset), bit 3 ``error`` (an ERROR response was given since the flag
        was last cleared), bits 11:8 NUM_UNITS; every other bit reads 0, and
-       writes leave every bit but ``error`` unchanged
+       writes leave every bit but ``error`` unchanged. Every bit reads as it
+       stands in the read's data phase. Just after an ``rst_n`` that meets the
+       end of a handshake, ``running`` can read 1 while ``idle`` reads 1. The
+       core takes no sample, and a table write cannot meet that copy.
    * - 0x10 to 0x1F
      - E
      - read/write
@@ -222,7 +226,10 @@ write's address phase has set its flags by then, so the last table write and
 the enabling CTRL write may come back to back. An ERROR response takes two
 cycles (``ahb_hreadyout`` 0 with ``ahb_hresp`` 1, then both 1) and changes
 nothing but ``STATUS.error``. A transfer with ``ahb_hsize`` above 2 gets ERROR
-without a wait state, whatever ``loaded`` is.
+without a wait state, whatever ``loaded`` is. From the first AHB reset on,
+``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 in every cycle in which the block
+owns no data phase, which covers another slave's data phase as well as IDLE
+and BUSY transfers.
 
 ``STATUS.error`` tells you that the block has refused an access since you
 last cleared the flag, so a driver can check a whole sequence of writes with
@@ -270,6 +277,8 @@ Requests that meet
      - OKAY without wait state, as in release 1.0
    * - table read at any time, also while the core copies the tables
      - OKAY with the register contents, which are static while busy
+   * - read right after a write of the same register or table word
+     - returns the written value
    * - access to 0x08 to 0x0F or 0x40 to 0xFF
      - ERROR
    * - ``ahb_hsize`` above 2, or an address not aligned to the size
@@ -332,8 +341,8 @@ Requests that meet
      - not accepted; ``west_in_ready`` rises only after the tables have been
        copied
    * - ``rst_n`` asserted in mid-traffic
-     - from the second ``clk`` edge after ``rst_n`` is sampled low,
-       ``west_in_ready`` and both decision valids are 0; every sample and block
+     - from the first ``clk`` edge after the edge that samples ``rst_n``
+       low, ``west_in_ready`` and both decision valids are 0; every sample and block
        in flight is dropped; with enable still 1 a new stream starts after the
        reset
    * - ``hresetn`` asserted in mid-traffic

@@ -308,9 +308,13 @@ Enable is a four-phase handshake between the register block (hclk) and the core
 (clk). Writing ``CTRL.enable`` = 1 sets the busy state and raises the request.
 The core acknowledges through a synchronizer, copies the 48 table entries one
 per cycle over the table bus into every unit's local copy, and then raises
-``west_in_ready``. When you clear ``CTRL.enable`` the core stops accepting
-samples, decodes and outputs every complete block, and then drops its
-acknowledge. Busy clears only after enable is 0 and the acknowledge has fallen.
+``west_in_ready``. From idle, ``west_in_ready`` rises at most one ``hclk``
+cycle plus 55 ``clk`` cycles after the enabling write completes. When you clear
+``CTRL.enable`` the core stops accepting samples, decodes and outputs every
+complete block, and then drops its acknowledge. For a running stream the
+request falls at the next ``hclk`` edge after the disabling write completes,
+and beats are accepted only at the four (or five) ``clk`` edges that follow, as
+given below. Busy clears only after enable is 0 and the acknowledge has fallen.
 
 .. list-table::
    :header-rows: 1
@@ -360,9 +364,12 @@ drain starts the new stream only after the drain ends.
      - every unit, engine and the output stage have been idle for two cycles
        (to idle)
 
-``west_in_ready`` can be 1 only in the run state. Stream state (pointers, block
-numbers, slots and tags) is cleared in the idle and copy states, so every
-enable starts a new stream with its own warm-up.
+``west_in_ready`` follows the run state one cycle late. Beats can therefore be
+accepted at the first four ``clk`` edges after the request falls (five if the
+first synchronizer stage resolves late), at most 30 samples, so no block is
+completed. Stream state (pointers, block numbers, slots and tags) is cleared in
+the idle and copy states, so every enable starts a new stream with its own
+warm-up.
 
 The table bus crosses from hclk to clk. It is a qualified crossing: the
 entries change only through an OKAY table write, which is refused while busy is
@@ -377,10 +384,10 @@ acts. The core sees it fall only through its synchronizer, up to three ``clk``
 cycles later, and can still be copying meanwhile. Because the reset leaves the
 entries as they are and holds busy at 1 (the drop state) until the core has
 dropped its acknowledge, such a copy reads the same entries as one without the
-reset. The core either abandons the copy or finishes it and leaves the run
-state within those three cycles, before a block can be complete (a block needs
-128 samples, and at most 18 arrive), so no decision comes from that stream.
-The next enable copies all 48 entries again.
+reset. The core either abandons the copy or finishes it, and the beats that it
+can still accept after the request falls (at most 30 samples, against the 128
+of a block) complete no block, so no decision comes from that stream. The next
+enable copies all 48 entries again.
 
 Table loading
 ~~~~~~~~~~~~~
@@ -534,6 +541,9 @@ Clocks
      - 10 ns on both clock ports
      - every scan chain
 
+Either clock, or both, can be stopped at either level in functional operation
+and restarted at any phase.
+
 Resets
 ------
 
@@ -584,7 +594,9 @@ reset sets at every edge that neither samples a transfer nor follows an edge
 that did, so it is 1 from the third ``hclk`` edge at which ``hresetn`` is low.
 An edge in reset that samples a transfer (``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` all 1) clears it instead, and the next edge keeps it at 0, so
-the transfer stays held while ``ahb_hready`` is 0. The internal reset ends two edges after ``hresetn`` is sampled high. A
+the transfer stays held while ``ahb_hready`` is 0. An edge in reset ends an
+ERROR response with its second cycle (``ahb_hreadyout`` 1, ``ahb_hresp`` 1).
+The internal reset ends two edges after ``hresetn`` is sampled high. A
 transfer whose address phase is sampled in that window is not taken in reset.
 The block holds it with ``ahb_hreadyout`` at 0 and decodes it at the first edge
 without reset (the sixth edge after ``hresetn`` is first sampled low, for a
@@ -1714,20 +1726,20 @@ as follows:
 
    * - decision beat
      - bound
-     - at 1.111 ns
+     - at 1.000 ns
    * - first
      - 1093 cycles
-     - 1214.3 ns
+     - 1093.0 ns
    * - last
      - 1108 cycles
-     - 1231.0 ns
+     - 1108.0 ns
 
 The bound holds for every input pattern that the west port allows. Latencies
 near it need full input banks, which a source reaches when it delivers more
 than the 4.5 samples per cycle that the units decode, as it does with
 ``west_in_valid`` held high. A stall of the source only lowers the backlog. A
 block whose unit is free and that has no earlier block waiting sends its first
-beat 170 cycles (188.9 ns) after the completing beat, plus the arbitration
+beat 170 cycles (170.0 ns) after the completing beat, plus the arbitration
 waits.
 
 Every bench run measures the latency of every block, prints the largest
