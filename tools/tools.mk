@@ -164,6 +164,40 @@ unit-gated-cases: tools/unit_gated.sh tests/cases/fault_bank_gate_closed.patch t
 	tools/unit_gated.sh -b $(UNIT_GATED_DIR)_open -t $(THREADS) -p tests/cases/fault_buffer_gate_open.patch \
 	  -m "clock edge without an access"
 
+# Scan exit bench, and the same with the SRAM clock-gate checks judged at the falling edge, which it must fail
+SCAN_EXIT_DIR := $(BUILD_DIR)/scan_exit
+SCAN_EXIT_FAULT_DIR := $(BUILD_DIR)/scan_exit_fault
+SCAN_EXIT_BENCH := model/mlse_model_pkg.sv tb/mlse_scan_exit_tb.sv
+SCAN_EXIT_FAULT := tests/cases/fault_gate_check_at_fall.patch
+
+.PHONY: scan-exit scan-exit-cases
+scan-exit: $(RTL_FILES) $(MODEL_FILES) $(SCAN_EXIT_BENCH)
+	rm -rf $(SCAN_EXIT_DIR)
+	mkdir -p $(SCAN_EXIT_DIR)
+	printf '%s\n' $(MODEL_FILES) $(RTL_FILES) $(SCAN_EXIT_BENCH) > $(SCAN_EXIT_DIR)/files.f
+	poppy sim -f $(SCAN_EXIT_DIR)/files.f --top mlse_scan_exit_tb --seed $(SIM_SEED) --threads $(THREADS) \
+	  --stop-after-errors 1 +seed=$(SIM_SEED) \
+	  2>&1 | tee $(SCAN_EXIT_DIR)/run.log
+	tail -n 1 $(SCAN_EXIT_DIR)/run.log | grep -qx 'BENCH PASS'
+
+scan-exit-cases: $(RTL_FILES) $(MODEL_FILES) $(SCAN_EXIT_BENCH) $(SCAN_EXIT_FAULT)
+	rm -rf $(SCAN_EXIT_FAULT_DIR)
+	mkdir -p $(SCAN_EXIT_FAULT_DIR)
+	cp -r rtl $(SCAN_EXIT_FAULT_DIR)/rtl
+	cd $(SCAN_EXIT_FAULT_DIR) && patch -s -p1 < $(CURDIR)/$(SCAN_EXIT_FAULT)
+	printf '%s\n' $(MODEL_FILES) $(addprefix $(SCAN_EXIT_FAULT_DIR)/,$(RTL_FILES)) $(SCAN_EXIT_BENCH) \
+	  > $(SCAN_EXIT_FAULT_DIR)/files.f
+	echo "scan-exit-cases: planting $(SCAN_EXIT_FAULT)"
+	if poppy sim -f $(SCAN_EXIT_FAULT_DIR)/files.f --top mlse_scan_exit_tb --seed $(SIM_SEED) --stop-after-errors 1 \
+	  --threads $(THREADS) +seed=$(SIM_SEED) > $(SCAN_EXIT_FAULT_DIR)/run.log 2>&1; then \
+	  echo "scan-exit-cases: FAIL, the bench passed the planted fault"; exit 1; \
+	fi
+	grep -m 5 -E 'mlse_(scatter|traceback|reorder): .*clock edge without an access' $(SCAN_EXIT_FAULT_DIR)/run.log || true
+	if ! grep -qE 'mlse_(scatter|traceback|reorder): .*clock edge without an access' $(SCAN_EXIT_FAULT_DIR)/run.log; then \
+	  echo "scan-exit-cases: FAIL, the bench failed without a gate check report"; exit 1; \
+	fi
+	echo "scan-exit-cases: PASS, the bench failed on the planted fault with a gate check report"
+
 # Four-state reset check of the RTL
 XCHECK_DIR := $(BUILD_DIR)/xcheck
 XCHECK_FILES := $(RTL_FILES) $(MODEL_FILES) tb/mlse_reset_x_tb.sv
