@@ -438,7 +438,8 @@ docs-cases:
 # bench take the longest, so each has a lane, and both parts through placement with their checks take the third.
 CI_LANE_1 := tools-check bench-run coverage-run
 CI_LANE_2 := mutants
-CI_LANE_3 := docs-check docs-cases model-cases xcheck registers unit unit-gated unit-gated-cases ir-column-cases scan-cases place check check-cases scan xcheck-placed equiv \
+CI_LANE_3 := docs-check docs-cases model-cases xcheck registers unit unit-gated unit-gated-cases scan-exit scan-exit-cases \
+  ir-column-cases scan-cases place check check-cases scan xcheck-placed equiv \
   early ci-wide
 CI_THREADS_1 := 5
 CI_THREADS_2 := 6
