@@ -18,6 +18,10 @@ rests on them is marked as an estimate.
 Release 4.0, the SRAM clock gates
 ---------------------------------
 
+Release 4.1 has the netlists, layouts and hand-off views of release 4.0 and
+needs no change in the lane. It changes only simulation checks and
+documents, so the figures below hold for both.
+
 Release 4.0 gates the clock of each SRAM by its access on both parts of the 1
 GHz grade. The function, register map, clocks, outlines, pins, port budgets,
 feed points and scan ports are those of releases 2.0 (wide part) and 3.0 (tall

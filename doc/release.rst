@@ -14,13 +14,20 @@ signed it off.
      - commit
      - sign-off configuration
      - rebuild from a checkout of the commit
+   * - 4.1
+     - 1 GHz, SRAM clocks gated
+     - 206.55 x 137.70 and 137.70 x 206.55
+     - ``b4c2459``
+     - ``signoff/mlse_1g.toml``, ``signoff/mlse_1g_tall.toml``
+     - ``make signoff`` (both parts signed off; views in
+       ``build/mlse/views`` and ``build/mlse_tall/views``)
    * - 4.0
      - 1 GHz, SRAM clocks gated
      - 206.55 x 137.70 and 137.70 x 206.55
      - ``c45195d``
      - ``signoff/mlse_1g.toml``, ``signoff/mlse_1g_tall.toml``
-     - ``make signoff`` (both parts signed off; views in
-       ``build/mlse/views`` and ``build/mlse_tall/views``)
+     - ``make signoff`` in a checkout of ``c45195d`` (the netlists and
+       layouts of release 4.1)
    * - 3.0
      - 1 GHz
      - 137.70 x 206.55
@@ -70,6 +77,21 @@ from an older commit's, so with the current lock an older release rebuilds in
 full and passes every check but the lock. The 1.1 views were rebuilt this way
 from a clean checkout of ``d64c420`` on the day of release 1.2, and their LEF
 is the source of ``doc/pins_1.1.tsv``.
+
+Release 4.1
+-----------
+
+Release 4.1 of IRURTZUN-MLSE is commit ``b4c2459``: release 4.0 with
+the simulation check of each SRAM clock gate mended for a scan exit with the
+clocks stopped high, a testbench of that exit, and corrected documents.
+Synthesis gives release 4.0's netlist, and run 56 built both parts from a
+clean checkout of ``b4c2459``, whose build inputs it shares, to release 4.0's
+final DEFs byte for byte, with ``make signoff THREADS=8
+SIGNOFF_ARGS=--record``: every own check passed on both parts, and sign-off
+ended ``SIGNOFF PASS mlse_1g: 29 passed`` and ``SIGNOFF PASS mlse_1g_tall: 29
+passed``. The run wrote the record ``runs/signoff.csv`` again with the
+content that the commit holds. The views, limits, goals and figures are
+those of release 4.0 below, and the lane needs no change.
 
 Release 4.0
 -----------

@@ -500,3 +500,23 @@ standard-cell area reported by the placement stage, SRAMs included.
      - 0
      - 12,457 (wide), 12,435 (tall)
      - `016_sram_clock_gates <016_sram_clock_gates.rst>`__
+   * - 55
+     - 7d2eef7 and 61d3f00, both parts
+     - synthesis only: the same netlist at both commits, byte for byte (sha256 9fa806b9)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not recorded
+     - `017_gate_check_scan_exit <017_gate_check_scan_exit.rst>`__
+   * - 56
+     - b4c2459 (release 4.1)
+     - release run from a clean checkout: both final DEFs equal run 54's, every own check passed on both parts, SIGNOFF PASS mlse_1g: 29 passed, then SIGNOFF PASS mlse_1g_tall: 29 passed, each with its goals met, record written
+     - wide +33.4, tall +31.9 (sign-off)
+     - 0
+     - wide +12.1, tall +11.0 (FF, sign-off)
+     - 0
+     - 0
+     - 12,457 (wide), 12,435 (tall)
+     - `017_gate_check_scan_exit <017_gate_check_scan_exit.rst>`__
